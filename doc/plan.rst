@@ -1,0 +1,371 @@
+Viviers-TRFE specification
+==========================
+
+Viviers-TRFE is the timing front end of a disk drive SoC. One external ADC
+samples two read heads (readers A and B) on a free-running 6.0 GS/s clock, at
+1.8 to 2.4 samples per bit depending on the zone. The block takes six 6-bit
+samples per reader in every 1.0 GHz core cycle, equalizes them at the sample
+rate, and interpolates one bit-rate sample at each bit instant that a digital
+phase loop places. Up to four 10-bit bit-rate samples per reader leave the
+block in every cycle, each with its own valid, for the two-dimensional
+detector.
+
+The design is six identical lane partitions (``trfe_lane``, instances
+``u_lane0`` to ``u_lane5``) under a top level (``trfe``). Lane ``k`` owns
+sample phase ``k`` of every beat. The top holds the two phase loops, the
+equalizer adaptation, output compaction and the APB registers.
+
+Ports and registers are specified in :doc:`interface`. The review of this plan
+is kept in :doc:`design_review`.
+
+Terms and number formats
+------------------------
+
+A *beat* is one cycle of input with ``adc_valid`` high: six samples per reader.
+Sample ``s`` of beat ``m`` has the stream index ``n = 6m + s``. Sample 0 is the
+earliest and sits in bits 5:0 of ``adc_a_data`` and ``adc_b_data``. A cycle
+with ``adc_valid`` low is a *bubble*. The sample stream is taken as continuous
+across bubbles, so every unit advances on valid beats only and beat numbers
+count valid beats since the end of the last core reset (the first is beat 0).
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic shift right
+(rounding toward minus infinity). ``sat_w(v)`` clamps ``v`` to the range of a
+signed ``w``-bit number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - raw sample ``x``
+     - 6-bit signed
+   * - equalizer tap ``w``
+     - 10-bit signed, 256 is a gain of 1.0
+   * - equalized sample ``y``
+     - 10-bit signed
+   * - interpolator coefficient ``c``
+     - 10-bit signed, 256 is 1.0
+   * - interpolated sample ``z``
+     - 10-bit signed
+   * - slicer level ``L``
+     - -2 to 2
+   * - NCO time ``tau``, period ``P``
+     - unsigned, in samples, 13 fraction bits (8192 is one sample)
+
+Parameters
+----------
+
+``EQ_TAPS`` (``T`` below) is the number of equalizer taps per reader. It is a
+parameter of the RTL package, 8 to 14 are legal, and the value used is the one
+recorded in the package. The lane keeps ``H = ceil((T-1)/6)`` beats of input
+history and ``K = floor((T+4)/6)`` beats of read-back history. Throughput does
+not depend on ``T``.
+
+Function
+--------
+
+Equalizer
+~~~~~~~~~
+
+Lane ``k`` computes, for every beat ``m`` and each reader,
+
+``y[6m+k] = sat_10((sum over i = 0..T-1 of w[i] * x[6m+k-i] + 8) >>> 4)``
+
+with the reader's current taps. Samples before beat 0 read as zero. All six
+lanes hold the same taps.
+
+Interpolator
+~~~~~~~~~~~~
+
+The NCO gives each lane at most one bit instant per beat, as a 5-bit phase
+``f`` inside the interval from ``y[n]`` to ``y[n+1]`` (``n = 6m+k``). The lane
+reads word ``f`` of its reader's coefficient bank and forms
+
+``z = sat_10((c0*y[n-1] + c1*y[n] + c2*y[n+1] + c3*y[n+2] + 128) >>> 8)``
+
+where ``c_j`` is bits ``10j+9:10j`` of the word. ``y[n-1]`` of lane 0 is lane
+5's sample of beat ``m-1``. ``y[n+2]`` of lanes 4 and 5 and ``y[n+1]`` of
+lane 5 belong to beat ``m+1``, so a beat is interpolated (*issued*) when the
+next valid beat arrives. The first valid beat after a core reset issues
+nothing. The last beat of a burst is issued by the first beat of the next one.
+
+Compaction
+~~~~~~~~~~
+
+The six lanes' results for one issued beat are packed into four slots in lane
+order, the earliest in slot 0, with the valid bits packed from slot 0. The
+NCO never places more than four instants in a beat (see the period limits
+below).
+
+Slicer
+~~~~~~
+
+Each reader has a target with two ideal values ``t1`` and ``t2`` (register
+``TARGET_A`` or ``TARGET_B``). With ``th1 = t1 >>> 1`` and
+``th2 = (t1 + t2) >>> 1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Level ``L``
+     - Ideal value
+   * - ``z >= th2``
+     - 2
+     - ``t2``
+   * - ``th1 <= z < th2``
+     - 1
+     - ``t1``
+   * - ``-th1 < z < th1``
+     - 0
+     - 0
+   * - ``-th2 < z <= -th1``
+     - -1
+     - ``-t1``
+   * - ``z <= -th2``
+     - -2
+     - ``-t2``
+
+The error sign bit is 1 when ``z`` is below its ideal value and 0 otherwise.
+
+Phase detector
+~~~~~~~~~~~~~~
+
+For an issued beat with ``q`` valid slots ``(z_0, L_0) .. (z_{q-1}, L_{q-1})``
+and the last slot of the reader's previous issued beat ``(z_p, L_p)``
+(0 and 0 after a reset or while the reader is stopped):
+
+``ted = sum over j = 0..q-1 of (z_j * L_{j-1} - z_{j-1} * L_j)``
+
+where index -1 means ``(z_p, L_p)``. The last slot then replaces
+``(z_p, L_p)``. ``ted`` is negative when the instants are late. The level
+and not the ideal value is used, so the detector needs no multiplier.
+
+Loop filter and NCO
+~~~~~~~~~~~~~~~~~~~
+
+For every ``ted`` of a running reader, with ``KP`` and ``KI`` from
+``LOOP_GAIN`` and ``Pnom`` from ``PERIOD_A`` or ``PERIOD_B``:
+
+| ``prop = ted >>> KP``
+| ``integ = sat_24(integ + ((ted * 256) >>> KI))``
+| ``P = clamp(Pnom + prop + (integ >>> 8), 12288, 22118)``
+
+The limits are 1.5 and 2.7 samples per bit. While the reader is stopped,
+``integ`` and ``prop`` are 0 and ``P`` follows ``clamp(Pnom)`` in every cycle.
+
+At every issue of a running reader, the NCO places the instants
+``t_j = tau + j*P`` for ``j = 0..3`` and takes those below ``6*8192``. For each
+one, the lane is ``t_j >>> 13`` and the phase is bits 12:8 of ``t_j``. With
+``q`` instants taken, ``tau`` becomes ``tau + q*P - 6*8192``. ``tau`` is 0
+after a reset and while the reader is stopped. Because ``P`` is at least 1.5
+samples, a beat holds at most four instants and an interval at most one.
+
+Equalizer adaptation
+~~~~~~~~~~~~~~~~~~~~
+
+Tap ``i`` of lane ``j`` pairs the lane's own raw sample of beat ``m`` with the
+error sign of position ``p = (j+i) mod 6`` in beat ``m + floor((j+i)/6)``,
+where position ``p`` is the slot that came from lane ``p``. When the errors of
+beat ``m'`` return, each lane adds for each reader and tap
+
+``term = sign ? -x : x``, with ``x`` the lane's own sample of beat
+``m' - floor((j+i)/6)``,
+
+to an 18-bit saturating accumulator, but only where the position holds a bit
+instant and that beat has been written since the reset. A read of an
+accumulator returns its value and restarts it from the term that arrives in
+the same cycle, if any.
+
+A *round* reads and clears tap ``i`` of all lanes in cycle ``i`` of the round,
+sums the six values into ``D_i`` and then updates the master taps of every
+reader whose ``LMS_EN`` bit is set:
+
+``w_i = sat_10(w_i - (D'_i >>> MU))``
+
+``D'_i`` is ``D_i``, except that the main tap ``c`` (``MAIN_TAP``) keeps its
+value, and its two neighbours both use ``(D_{c-1} + D_{c+1}) >>> 1``. A
+neighbour outside ``0..T-1`` is left out, and the other one then uses its own
+``D``. A ``MAIN_TAP`` of ``T`` or more fixes no tap. Holding the main tap and
+moving its neighbours together keeps the equalizer's gain and delay from
+drifting against the phase loop.
+
+Rounds are counted in issued beats: a round starts at every
+``max(LMS_PERIOD, 32)``-th issue since the reset, whether or not adaptation is
+enabled, so the accumulators never overflow in normal use.
+
+After a round that updates a reader, and after an APB write to a tap register,
+the master taps are copied to the lanes by a *sweep*: one tap per cycle,
+reader A taps 0 to ``T-1``, then reader B. A change during a sweep starts a new
+sweep when the current one ends. Each copy carries the master value of its own
+cycle.
+
+Timing of the data path
+-----------------------
+
+The RTL keeps exactly the following register stages, so that the reference
+model, which is cycle accurate, matches it bit for bit. Edge ``a`` is the clock
+edge at which the top's capture registers take a beat. For an issue, ``A`` is
+the capture edge of the beat that issues (beat ``m+1``), and ``N = A + 2`` is
+the NCO step of beat ``m``.
+
+.. list-table:: Stages
+   :header-rows: 1
+
+   * - Edge
+     - Register (level)
+   * - ``a``
+     - ``adc_capture``: valid and both readers' samples (top)
+   * - ``a+1``
+     - lane input registers ``smp_*`` (lane)
+   * - ``a+2``
+     - ingress history shifts on a valid beat; first equalizer stage;
+       history RAM write request (lane)
+   * - ``a+3``
+     - second equalizer stage; history RAM takes the write (lane)
+   * - ``a+4``
+     - ``y``, which also drives ``ring_l_out`` and ``ring_r_out`` (lane)
+   * - ``a+5``
+     - neighbours' ``y`` at the ring inputs, own ``y`` delayed, and the
+       previous valid beat's copies of both (lane)
+   * - ``A+6``
+     - interpolation window ``y[n-1..n+2]`` of the issued beat (lane)
+   * - ``N = A+2``
+     - NCO: ``tau`` and the instants of beat ``m`` (top)
+   * - ``A+3``
+     - ``ph_*`` outputs (top)
+   * - ``A+4``
+     - ``ph_*`` input registers, loop cycle 0 (lane)
+   * - ``A+5``
+     - coefficient bank takes the address (lane)
+   * - ``A+6``
+     - coefficient register (lane)
+   * - ``A+7``
+     - four products in carry-save form (lane)
+   * - ``A+8``
+     - ``ip_*`` outputs: rounded and saturated ``z`` (lane)
+   * - ``A+9``
+     - ``ip_*`` input registers (top)
+   * - ``A+10``
+     - compaction: slots with their lane numbers (top)
+   * - ``A+11``
+     - slicer: level, ideal value, error sign (top)
+   * - ``A+12``
+     - ``det_*`` outputs, ``err_*`` outputs, ``ted`` (top)
+   * - ``A+13``
+     - loop filter: ``prop``, ``integ``, ``P`` (top); ``err_*`` input
+       registers and the history read-back of beat ``m`` (lane)
+   * - ``A+14``
+     - adaptation accumulators (lane)
+
+A ``P`` written at ``A+13`` is first used by the NCO step at ``A+14``, so the
+phase loop closes in 12 cycles from ``N`` to ``N + 12``, against the limit of
+14.
+
+The window of lane ``k`` is taken at ``A+6`` from the ring registers, which at
+``A+5`` hold beat ``m+1`` (index 0) and beat ``m`` (index 1), and for the
+left input also beat ``m-1`` (index 2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Lane 0
+     - Lanes 1 to 3
+     - Lane 4
+     - Lane 5
+   * - ``y[n-1]``
+     - left, index 2
+     - left, index 1
+     - left, index 1
+     - left, index 1
+   * - ``y[n]``
+     - own, index 1
+     - own, index 1
+     - own, index 1
+     - own, index 1
+   * - ``y[n+1]``
+     - right 1, index 1
+     - right 1, index 1
+     - right 1, index 1
+     - right 1, index 0
+   * - ``y[n+2]``
+     - right 2, index 1
+     - right 2, index 1
+     - right 2, index 0
+     - right 2, index 0
+
+Equalizer taps are used by the first equalizer stage at ``a+2`` as they stand
+after edge ``a+1``. A tap copy leaves the top's ``eqw_*`` outputs at edge
+``t``, reaches the lane's input registers at ``t+1`` and the tap register at
+``t+2``.
+
+Adaptation timing: a round that starts at the issue with NCO step ``N`` drives
+the accumulator read of tap ``i`` from the top's ``acc_*`` outputs at
+``N+1+i``. The lane's input registers take it at ``N+2+i``, and at ``N+3+i``
+the lane's ``acc_*`` output registers take the accumulator, which restarts.
+The top registers the six values at ``N+4+i`` and their sum at ``N+5+i``. The
+master taps are updated at ``U = N+T+5``, and a sweep that follows the round
+drives its first copy at ``U+1``. An APB write to a tap register in the same
+cycle as ``U`` wins.
+
+History RAM
+~~~~~~~~~~~
+
+Each lane writes its own raw samples into ``u_hist`` and reads them back when
+their own beat's error signs return. A word holds three beats, 13 bits each,
+so the 32 words hold 96 beats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of slot ``s`` (0 to 2)
+     - Contents
+   * - ``13s+5 : 13s``
+     - reader A sample
+   * - ``13s+11 : 13s+6``
+     - reader B sample
+   * - ``13s+12``
+     - written (1)
+
+Bits 45:39 are not written. The write pointer counts valid beats from 0 at
+the reset; beat ``m`` goes to word ``(m mod 96) / 3``, slot ``m mod 3``, with
+the write mask covering that slot alone. The read pointer counts issued beats.
+The read of beat ``m`` leaves a register at ``A+11``, the macro takes it at
+``A+12``, and the slot is registered at ``A+13`` together with the kept copies
+of the last ``K`` read-back beats. A read can meet a write to another slot of
+the same word in one cycle. The lane uses only the slot being read, which the
+masked write leaves unchanged, so the result does not depend on the order.
+
+Coefficient banks
+~~~~~~~~~~~~~~~~~
+
+``u_coef_a`` and ``u_coef_b`` hold 32 words, one per phase, with the four
+coefficients in bits 39:0 and bits 45:40 written as zero. The interpolator
+reads them only for a bit instant. APB writes go to all six lanes at once, and
+reads name a lane (``BANK_LANE``). Both are accepted only while the reader is
+stopped. An access to a running reader's bank ends with ``apb_pslverr`` and
+has no effect, so the loop never shares the single port.
+
+Reset, clocks and test
+----------------------
+
+``clk`` is the core clock (the ADC clock divided by six) and ``pclk`` the APB
+clock, asynchronous to it. ``rst_n`` and ``presetn`` are each synchronized by
+two registers of their own domain. Every other reset is synchronous, because
+the kit's scan flops have no asynchronous reset.
+
+A core reset clears every register of the core domain except the APB read
+data held for the bus, and restarts beat numbering. The RAM contents are kept,
+so the coefficient banks survive a core reset, and the history is rewritten
+before it is read. While the core is in reset the ADC port takes nothing,
+every ``det_*`` valid is low, and APB accesses to the core end with
+``apb_pslverr``. An APB reset alone returns the bus side to idle and leaves
+the core and its registers running.
+
+Clock gates are the kit's integrated clock gate behind a wrapper, enabled by a
+stage's valid, the adaptation enable or a register write enable. The wrapper
+ORs its domain's synchronous reset into the enable, so that a reset is taken
+during bubbles and before any register has been written, and drives the test
+enable from ``test_mode``. All flops are scan flops. Chains stay in one clock
+domain. The lanes' chains are lane ports in the RTL.
