@@ -192,13 +192,15 @@ drifting against the phase loop.
 
 Rounds are counted in issued beats: a round starts at every
 ``max(LMS_PERIOD, 32)``-th issue since the reset, whether or not adaptation is
-enabled, so the accumulators never overflow in normal use.
+enabled, so the accumulators never overflow in normal use. The counter is 0
+after a reset. At each issue, if the counter plus one reaches the period, a
+round starts and the counter returns to 0, otherwise it counts up.
 
 After a round that updates a reader, and after an APB write to a tap register,
 the master taps are copied to the lanes by a *sweep*: one tap per cycle,
 reader A taps 0 to ``T-1``, then reader B. A change during a sweep starts a new
-sweep when the current one ends. Each copy carries the master value of its own
-cycle.
+sweep right after the current one's last copy. Each copy carries the master
+value of its own cycle. Between sweeps ``eqw_en`` is low.
 
 Timing of the data path
 -----------------------

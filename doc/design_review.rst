@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan, and who worked concrete cases through it. Each
+finding below was shown with a failing case, and the specification
+(:doc:`plan`) carries the fix. Rows P1 to P4 were found while the
+specification's stage timing was written, and had the same treatment. The last
+column names the test or run that covers the row. Its status in the current
+revision is kept in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - One history delay cannot feed the adaptation. Lane 5, tap 11 pairs
+       ``x[6m+5]`` with position 4 of beat ``m+2``, but at one fixed lag the
+       lane holds beat ``m``'s errors and adapts with a lag of -1 where +11 is
+       needed. 51 of 72 lane and tap pairs were wrong.
+     - serious
+     - The read-back runs to the return of the sample's own beat, the lane
+       keeps ``floor((T+4)/6)`` read-back beats, and tap ``i`` of lane ``j``
+       uses the beat ``floor((j+i)/6)`` back.
+     - bench run ``lms`` (every tap compared with the model); model test of
+       the pairing for every lane and tap at 8, 12 and 14 taps
+   * - R2
+     - An APB bank write during traffic takes the single port in a read
+       cycle, so a lane interpolates with another phase's coefficients and the
+       sample leaves valid. At 2.0 samples a bit a lane reads in every beat,
+       so waiting for a free cycle can starve.
+     - serious
+     - Bank access only while the reader is stopped, otherwise
+       ``apb_pslverr`` and no effect.
+     - bench run ``bank``
+   * - R3
+     - Adapting every tap beside a Mueller and Muller loop has no restoring
+       force along a pure delay, so the main tap wanders to the end of the
+       window.
+     - serious
+     - Main tap held (``MAIN_TAP``), its two neighbours move by the mean of
+       their two updates.
+     - model test of a long run with loop and adaptation on, and the same run
+       without the constraint showing the drift
+   * - R4
+     - At 14 taps lane 0 needs beat ``m-3``, and a two-beat ingress holds only
+       ``m-2``.
+     - serious
+     - Ingress depth ``ceil((T-1)/6)`` beats.
+     - model tests at 8 and 14 taps; elaboration of the RTL at 8 and 14 taps
+   * - R5
+     - A bubble after a beat breaks lanes 4 and 5, which need the next valid
+       beat's ``y``: they either interpolate the bubble's held values or meet
+       the wrong history entry.
+     - serious
+     - The stream is continuous across bubbles: a beat issues when the next
+       valid beat arrives, the NCO steps once per issue, and the history
+       pointers count beats.
+     - bench run ``bubbles``
+   * - R6
+     - Clock gates enabled only by valids and write enables block the
+       synchronous reset when ``adc_valid`` is low, so the NCO, the integrator
+       and the registers stay unknown.
+     - serious
+     - The clock gate wrapper ORs the domain's reset into its enable.
+     - four-state reset simulation with ``adc_valid`` low through the reset;
+       gate-level simulation from random starts in sign-off
+   * - R7
+     - A read acknowledged just before a core reset returns reset or mixed
+       data with an OKAY response.
+     - serious
+     - Held read data has no reset, acknowledged transfers end with their
+       data, others end with ``apb_pslverr``, and a reset of either domain
+       returns the handshake to idle.
+     - bench runs ``reset_core`` and ``reset_apb``
+   * - R8
+     - The kit's single-port model ORs each write into the old word and its
+       two-port model has the wrong ports, so no bench with a loaded bank can
+       pass.
+     - serious
+     - The project's own models of both macros with the kit's pin names.
+     - bench ``macro_model_tb``; the top-level bench on RTL and netlists
+   * - R9
+     - The drop's correction runs six times for every sample.
+     - none
+     - Kept in the lanes: the 73-bit bus and the frozen pins stay, and the
+       growth goes where the requirements put it.
+     - cell count and lane utilization of the drop against 54%
+   * - R10
+     - The locked cell figures are twice the estimates.
+     - none
+     - The figure is a ceiling for the size check. The project's own count is
+       held to the estimates by ``EQ_TAPS``.
+     - cell count at every synthesis, in ``runs/``
+   * - R11
+     - Sign-off adds the stated macro power to the Liberty internal power,
+       about three times the stated figure.
+     - minor
+     - The lane grid is designed for the sum, with straps over each macro.
+     - lane IR-drop run
+   * - R12
+     - The band between the lane rows has fewer horizontal tracks than the
+       nets that leave the west column, and the ``k+2`` ring links cross a
+       lane.
+     - minor
+     - Long runs on M6 over the lanes; the band keeps the sample bus, the
+       output path and repeaters.
+     - top global route with no overflow
+   * - R13
+     - The first die guess was not exactly 3:2 and used a high cell density.
+     - minor
+     - ``W = 1.5 H`` exactly, sizes derived from the placed trial.
+     - floorplan check script
+   * - R14
+     - The four interpolator products had about 3 ps of slack at SS before
+       wire load, and the phase detector failed with a 10-bit multiplier.
+     - minor
+     - Products kept in carry-save form; the phase detector uses the level.
+     - placed timing at SS, worst paths in ``runs/``
+   * - R15
+     - The loop's correction could push the period below 1.5 samples a bit,
+       giving five instants in a beat.
+     - minor
+     - Period clamped between 1.5 and 2.7 samples a bit.
+     - bench run ``extremes``
+   * - R16
+     - Registering every lane port would put ``scan_en`` and ``test_mode``
+       through scan flops that toggle in shift.
+     - minor
+     - ``clk``, ``scan_en``, ``test_mode`` and the scan ports are not
+       registered.
+     - scan shift simulation through every chain
+   * - P1
+     - With three beats a word, a beat's read meets the write of a later beat
+       to the same word in one cycle whatever the write delay, once bubbles
+       stretch the stream.
+     - serious
+     - Each beat is written into its own slot with the write mask, so the
+       slot being read is never written in that cycle.
+     - bench runs ``bubbles`` and ``lms``; ``macro_model_tb``
+   * - P2
+     - Error signs return a fixed number of cycles after the issuing beat, so
+       with bubbles the number of beats between a sample's write and its
+       read-back varies, and one fixed delay in beats reads the wrong entry.
+     - serious
+     - The read pointer counts issued beats and the read is timed from the
+       issue.
+     - bench run ``bubbles`` with adaptation on
+   * - P3
+     - Rounds and tap copies timed by a free-running cycle counter depend on
+       when an APB write lands in the core, so no model can predict the taps.
+     - minor
+     - Rounds are counted in issued beats and copies run as sweeps after a
+       change.
+     - bench runs ``lms`` and ``workload``
+   * - P4
+     - A core reset clears the acknowledge before the APB side has seen it,
+       so a transfer the core performed ends with an error.
+     - serious
+     - The acknowledge is cleared only by the request's end and never set
+       during reset.
+     - bench run ``reset_core``
