@@ -1,0 +1,290 @@
+Verification
+============
+
+The block is checked against a reference model written in Python from
+:doc:`plan` and :doc:`interface`. The model is cycle accurate at the ports: it
+takes ``rst_n``, ``adc_valid`` and both readers' samples at every clock edge,
+together with the register values, and gives the ``det_*`` outputs just after
+that edge, bit for bit. A channel generator feeds it realistic read-back
+samples, and a case generator writes what the testbench plays and expects.
+Everything is deterministic, so the committed cases are rebuilt exactly by
+``python3 model/gen_cases.py`` from the repository root.
+
+Reference model
+---------------
+
+``model/trfe_model.py`` holds the model. It keeps the register stages of the
+stage table in :doc:`plan` as events at their own edges (``a``, ``A``,
+``N = A + 2`` up to ``A + 14``), so the timing of every unit follows the table
+rather than a latency figure. In particular:
+
+- the equalizer of a beat uses the lane taps as they stand after edge
+  ``a + 1``, and a tap copy driven at edge ``t`` reaches the lane tap register
+  at ``t + 2``;
+- a new period written by the loop filter at ``A + 13`` is first used by the
+  NCO step at ``A + 14``;
+- rounds start at every ``max(LMS_PERIOD, 32)``-th issue, read tap ``i`` at
+  ``N + 3 + i`` (the read restarts the accumulator from the term of that same
+  edge), update the master taps at ``N + T + 5`` and start a sweep at
+  ``N + T + 6``;
+- the adaptation term of tap ``i`` in lane ``j`` takes the raw sample of beat
+  ``m - floor((j+i)/6)``, and beats before the reset read as zero;
+- ``rst_n`` passes a two-register synchronizer, so a low sampled at edge
+  ``k`` resets the core from edge ``k + 2``, and after a high sampled at edge
+  ``j`` the first beat taken is one sampled at ``j + 2`` or later.
+
+``EQ_TAPS`` is read from the RTL package unless it is given, and 8 to 14 are
+accepted. APB accesses are applied between traffic segments with the
+register behaviour of :doc:`interface` (errors, read-only fields, bank access
+only while the reader is stopped).
+
+For debugging a mismatch, ``python3 model/gen_cases.py NAME --trace`` writes
+``build/model/NAME.trace``. Each line gives the clock edge, the record number
+in ``traffic.hex`` and one register group at the edge where the RTL takes it:
+captured beats, ``y`` of every lane, NCO steps, ``ph_*``, ``z``, slots, slicer
+levels, ``det_*`` with ``ted``, ``prop``, ``integ`` and ``P``, the
+accumulators, round reads and sums, master tap updates and every tap copy.
+
+Channel
+-------
+
+``model/channel.py`` generates each reader's samples. Random bits pass
+through a perpendicular-recording transition response (a ``tanh`` step with
+a 50% width of 1.1 bits), the ADC samples the result on a free-running clock
+at 1.8 to 2.4 samples a bit, noise of 0.8 LSB is added, and the sum is
+rounded to 6-bit signed samples (an all-ones pattern reads about 20). The bit
+period can carry a frequency offset, steps and a slow ramp. The target is
+``[1, 2, 1]`` scaled so that its levels are 0, ``t1 = 128`` and
+``t2 = 256``.
+
+The starting taps are a least-squares fit of the interpolated bit-rate
+samples to the target, with the main tap at sample delay 5 (4 below 12
+taps). The coefficient bank is a cubic Lagrange interpolator over
+``y[n-1..n+2]`` evaluated at the centre of each phase bin,
+``mu = (f + 0.5) / 32``, scaled by 256 and rounded.
+
+The loop and adaptation settings below were tuned on the model. The loop
+locks from 0.4 samples of phase error and 500 ppm of frequency offset within
+about 100 bits at 1.8, 2.2 and 2.4 samples a bit, with a residual jitter of
+0.02 to 0.03 samples and a slicer error of 8 to 10 LSB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register field
+     - Value
+     - Note
+   * - ``KP``, ``KI``
+     - 1, 7
+     - ``KP = 0`` rings, and with ``KI = 12`` the adaptation takes up the
+       phase error of a frequency offset before the integrator does
+   * - ``MU``
+     - 8
+     - 7 doubles the slicer error, 6 loses lock
+   * - ``LMS_PERIOD``
+     - 32 or 64
+     -
+   * - ``MAIN_TAP``
+     - 5 (4 below 12 taps)
+     -
+   * - ``TARGET_A``, ``TARGET_B``
+     - ``t1 = 128``, ``t2 = 256``
+     -
+
+Note that with the reset values (``KP = 6``, ``KI = 12``) and adaptation on,
+the loop does not pull in a 300 ppm offset in the model, so every case
+writes ``LOOP_GAIN``.
+
+Case format
+-----------
+
+Each case is a folder ``tests/cases/NAME`` with ``traffic.hex`` and
+``seq.txt``. ``traffic.hex`` holds one 168-bit record per clock cycle, 42 hex
+digits a line, read with ``$readmemh``. The inputs of record ``k`` are sampled
+at edge ``k``, and its outputs are the ``det_*`` values just after that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 167:163
+     - zero
+   * - 162
+     - ``check``: compare the outputs of this record
+   * - 161
+     - ``rst_n``
+   * - 160
+     - ``adc_valid``
+   * - 159:124, 123:88
+     - ``adc_a_data``, ``adc_b_data``
+   * - 87:84, 83:44
+     - ``det_a_valid``, ``det_a_data``
+   * - 43:40, 39:0
+     - ``det_b_valid``, ``det_b_data``
+
+When ``check`` is set the testbench compares both valid fields exactly and
+the data only in slots whose valid bit is set. The samples of a bubble
+record are random, because the block must ignore them. Every traffic segment
+ends with 64 checked bubbles, so nothing is in flight when APB commands
+follow. The last beat of a segment stays unissued until the first beat of the
+next one, as the specification requires.
+
+``seq.txt`` lists the commands in order, one a line, numbers in hex without a
+prefix, and ``#`` starting a comment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Action
+   * - ``power_on C``
+     - ``rst_n`` and ``presetn`` low for ``C`` clock cycles (at least 4
+       ``pclk`` cycles), both released, then 8 ``pclk`` cycles
+   * - ``write ADDR DATA``
+     - APB write, OKAY expected
+   * - ``write_err ADDR DATA``
+     - APB write, ``apb_pslverr`` expected
+   * - ``read ADDR DATA MASK``
+     - APB read, OKAY and ``(prdata & MASK) == DATA`` expected
+   * - ``read_err ADDR``
+     - APB read, ``apb_pslverr`` expected
+   * - ``traffic FIRST COUNT``
+     - records ``FIRST`` to ``FIRST + COUNT - 1``, one a cycle
+   * - ``idle C``
+     - ``C`` cycles with ``adc_valid`` low and ``rst_n`` high, every
+       ``det_*`` valid low
+   * - ``figure_window FIRST COUNT``
+     - the records over which ``samples_per_cycle`` is measured
+
+Between segments the testbench holds ``adc_valid`` low and ``rst_n`` high.
+Register writes take effect before the next segment, and each group of
+writes is followed by ``idle 40`` (64 cycles) so that the tap sweep it
+starts has finished.
+
+Cases
+-----
+
+Every case starts with ``power_on``, writes the registers and the taps,
+loads both coefficient banks through the bank window (half 0, then half 1 of
+each phase, reader A, then reader B) and only then sets ``RUN``. Check is set
+in every record. The model time is for one case on one core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Records
+     - Model
+     - Contents
+     - Review row
+   * - ``workload``
+     - 4,064
+     - 1.1 s
+     - 4,000 beats without a bubble at 2.2 samples a bit with offsets of
+       +300 and -200 ppm, loop and adaptation on; the figure window is the
+       last 3,500 records; integrators and taps read at the end
+     - P3
+   * - ``bubbles``
+     - 1,616
+     - 0.5 s
+     - single bubbles after every beat position modulo six, runs of 2 to 40
+       bubbles, random bubbles, a burst end followed by APB traffic and a new
+       burst; adaptation on, taps read at the end
+     - R5, P1, P2
+   * - ``extremes``
+     - 1,892
+     - 0.6 s
+     - reader A at 1.8 and reader B at 2.4 samples a bit with a 0.25% step;
+       frequency steps of 1.2% that drive the period to 1.5 and 2.7 samples
+       a bit; nominal periods beyond both limits
+     - R15
+   * - ``lms``
+     - 3,720
+     - 1.0 s
+     - taps detuned by up to 30 in alternate directions (reader B also by a
+       gain of 0.8), converging for 2,400 beats with the main tap held; then ``MAIN_TAP`` 0, ``T - 1`` and 15,
+       one reader enabled at a time, and ``LMS_PERIOD`` below 32; every tap
+       read after each part
+     - R1, P1, P3
+   * - ``reset_core``
+     - 1,886
+     - 0.6 s
+     - a core reset with samples arriving, reset values read back, the
+       registers written again with the banks kept; a second reset during
+       bubbles five cycles after the last beat
+     - R6, R7, P4
+   * - ``bank``
+     - 1,356
+     - 0.4 s
+     - bank writes and reads while running (errors, outputs unchanged), reads
+       from every lane and ``BANK_LANE`` 6 and 7 while stopped, a new bank
+       loaded into one reader while the other runs
+     - R2
+   * - ``registers``
+     - 828
+     - 0.3 s
+     - reset values, every writable bit, read-only and unmapped addresses, a
+       run with written values and a tap written between segments
+     -
+   * - ``reset_apb``
+     - 828
+     - 0.3 s
+     - background traffic and register reads for the APB reset checks of the
+       testbench
+     - R7
+
+``python3 model/gen_cases.py --taps 8 --out DIR`` writes the same cases for
+another tap count.
+
+Model tests
+-----------
+
+``python3 model/test_model.py`` runs the model's own tests in about 20
+seconds and exits non-zero on a failure. Each test was seen to fail once on a
+deliberately broken input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Check
+     - Review row
+   * - ``Pairing``
+     - at 8, 12 and 14 taps, with bubbles and instants in every lane, every
+       lane's accumulators equal the gradient summed straight from the sample
+       stream (the error at the instant in interval ``n`` times
+       ``x[n - i]``), and rounds lose or repeat no term
+     - R1
+   * - ``Elaboration``
+     - the model builds at 8, 12 and 14 taps with ingress and read-back depths
+       of 2, 2 and 3 beats, and ``y`` of every lane matches the equalizer
+       formula with its whole window
+     - R4
+   * - ``Loop.test_lock``
+     - locking within 600 instants at 1.8, 2.2 and 2.4 samples a bit, within
+       0.2 samples from then on
+     -
+   * - ``Loop.test_period_limits``
+     - with high gains and frequency steps the period reaches 1.5 and 2.7
+       samples a bit and no further, with at most four instants a beat and
+       one an interval
+     - R15
+   * - ``Adaptation``
+     - from taps detuned in gain and shape the slicer error falls from about
+       31 to 11 LSB in 2,500 beats with the main tap held
+     -
+   * - ``MainTap``
+     - 30,000 beats at 2.2 samples a bit with a 1000 ppm offset, loop and
+       adaptation on: with the main tap held the NCO's mean offset stays
+       within 0.1 samples and the largest tap stays the main tap; without
+       the constraint the offset drifts steadily to 0.46 samples and the
+       largest tap moves
+     - R3
+
+The constraint bounds the drift that noise and frequency offsets cause with
+the loop settings above. It does not hold the delay against a lasting phase
+lag of the loop. In the model a frequency ramp of 0.04% per 1,000 bits, or an
+integrator weakened to ``KI = 12``, moves the main lobe two taps early within
+about 20,000 beats even with the main tap held, because the other taps build
+a new lobe beside it.
