@@ -1,0 +1,28 @@
+# trfe, functional mode (times in ps, loads in fF)
+
+# core and APB clocks
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Scan multiplexers select functional data outside shift.
+set_case_analysis 0 [get_ports scan_en]
+# The clock gates enable from their own logic and the reset synchronizers
+# are in the path outside test mode.
+set_case_analysis 0 [get_ports test_mode]
+
+source constraints/trfe.ports.sdc
+source constraints/trfe.crossings.sdc
+
+# Each reset pin is asynchronous to its clock. rst_n reaches only the first
+# stage of its synchronizer outside test mode; presetn also masks the bus
+# outputs and blocks new transfers straight from the pin. Both are bounded
+# to one period of their domain and get no hold check.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$bus 0 [get_ports presetn]
+set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports presetn]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+source constraints/derates.sdc

@@ -1,0 +1,56 @@
+# lane abstract and timing view of one corner, from a lane database
+
+source flow/asap7.tcl
+set corner $::env(CORNER)
+set views $::env(VIEWS)
+file mkdir $views
+
+set_thread_count $::env(THREADS)
+
+# One corner a session: with both loaded, the fast view would get the slow
+# clock-to-output and hide hold at the top.
+switch $corner {
+  SS { set libs $slow_libs }
+  FF { set libs $fast_libs }
+  default { error "abstract: unknown corner $corner" }
+}
+foreach lib [concat $libs $macro_libs] {
+  read_liberty $lib
+}
+read_db $::env(SOURCE)
+
+# The lane's functional constraints, without their input drivers. A driver
+# would add its own delay into every arc of the view, and the top puts its
+# own drivers in front of the lane pins.
+proc copy_constraints {file channel} {
+  set text [open $file]
+  while {[gets $text line] >= 0} {
+    if {[regexp {^\s*source\s+(constraints/\S+)} $line -> piece]} {
+      copy_constraints $piece $channel
+    } elseif {![regexp {^\s*set_driving_cell\y} $line]} {
+      puts $channel $line
+    }
+  }
+  close $text
+}
+set sdc $views/trfe_lane_$corner.sdc
+set channel [open $sdc w]
+copy_constraints $::env(SDC) $channel
+close $channel
+read_sdc $sdc
+source $rc_script
+estimate_parasitics -placement
+
+write_timing_model -library_name trfe_lane_$corner -cell_name trfe_lane $views/trfe_lane_$corner.lib
+
+# The abstract closes M1 to M5 over the whole lane but for its pins, so the
+# top crosses it on M6 and M7 alone.
+if {$corner eq "SS"} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  foreach layer {M1 M2 M3 M4 M5} {
+    set obstruction [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  }
+  write_abstract_lef -bloat_occupied_layers $views/trfe_lane.lef
+}
