@@ -35,6 +35,9 @@ endef
 $(LANE_VIEWS) &: $(LANE_VIEW_SOURCE) $(LANE_CONSTRAINTS) flow/abstract.tcl flow/asap7.tcl
 	$(call abstract,SS)
 
+$(VIEWS)/trfe_lane_TT.lib: $(LANE_VIEW_SOURCE) $(LANE_CONSTRAINTS) flow/abstract.tcl flow/asap7.tcl
+	$(call abstract,TT)
+
 $(VIEWS)/trfe_lane_FF.lib: $(LANE_VIEW_SOURCE) $(LANE_CONSTRAINTS) flow/abstract.tcl flow/asap7.tcl
 	$(call abstract,FF)
 
@@ -69,7 +72,7 @@ $(TOP)/trfe_place.png: $(TOP)/place.odb flow/picture.tcl
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(TOP)/trfe_place.log 2>&1 \
 	  || { tail -20 $(TOP)/trfe_place.log; exit 1; }
 
-views-lane: $(LANE_VIEWS) $(VIEWS)/trfe_lane_FF.lib
+views-lane: $(LANE_VIEWS) $(VIEWS)/trfe_lane_TT.lib $(VIEWS)/trfe_lane_FF.lib
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/floorplan.odb
 pdn-top: $(TOP)/pdn.odb
