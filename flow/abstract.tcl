@@ -9,8 +9,11 @@ set_thread_count $::env(THREADS)
 
 # One corner a session: with both loaded, the fast view would get the slow
 # clock-to-output and hide hold at the top.
+# The kit's typical views carry the same names as the slow ones but for the
+# corner.
 switch $corner {
   SS { set libs $slow_libs }
+  TT { set libs [lmap lib $slow_libs { string map {_SS_ _TT_} $lib }] }
   FF { set libs $fast_libs }
   default { error "abstract: unknown corner $corner" }
 }

@@ -39,7 +39,7 @@ set pin_groups {
     rst_n test_mode scan_en scan_in* scan_out*
   }
 }
-set pin_layers {south M5 north M5 west M4 east M4}
+set pin_layers {south M5 west M4 east M4}
 set pin_depth 0.240
 
 # Rows stop this far from the lanes, which leaves room for the pin access
