@@ -30,7 +30,19 @@
   "bench": {
     "top": "trfe_tb",
     "files": [
-      "TOPFILES",
+      "rtl/sync_bit.sv",
+      "rtl/reset_sync.sv",
+      "rtl/adc_capture.sv",
+      "rtl/apb_if.sv",
+      "rtl/trfe_regs.sv",
+      "rtl/loop_compact.sv",
+      "rtl/loop_slicer.sv",
+      "rtl/loop_ped.sv",
+      "rtl/loop_filter.sv",
+      "rtl/loop_nco.sv",
+      "rtl/lms_update.sv",
+      "rtl/det_out.sv",
+      "rtl/trfe.sv",
       "tb/trfe_tb.sv"
     ],
     "inc": [],
