@@ -1,7 +1,7 @@
 package trfe_pkg;
 
   // sizing
-  localparam int EQ_TAPS = 12;
+  localparam int EQ_TAPS = 14;
   localparam int INGRESS_BEATS = (EQ_TAPS - 1 + 5) / 6;
   localparam int KEPT_BEATS = (EQ_TAPS + 4) / 6;
 
