@@ -5,6 +5,13 @@ PNR := laypnr
 EQUIV := eqcheck
 OPENROAD := openroad
 
+# Versions go into the stamps, so that a new tool redoes its stages. Each is
+# asked once a run, and only when a stamp needs it.
+SYNTH_VERSION = $(eval SYNTH_VERSION := $$(shell $(SYNTH) --version))$(SYNTH_VERSION)
+PNR_VERSION = $(eval PNR_VERSION := $$(shell $(PNR) -version))$(PNR_VERSION)
+EQUIV_VERSION = $(eval EQUIV_VERSION := $$(shell $(EQUIV) --version))$(EQUIV_VERSION)
+OPENROAD_VERSION = $(eval OPENROAD_VERSION := $$(shell $(OPENROAD) -version))$(OPENROAD_VERSION)
+
 # Synthesis of one level.
 # $(call synthesize,TOP,OUT,RTL,SDC,BLACKBOXES,EXTRA_LIBS,EXTRA_LEFS)
 define synthesize
@@ -28,18 +35,19 @@ define layout
 endef
 
 # Layout picture of a DEF.
-# $(call picture,DEF,PNG)
+# $(call picture,DEF,PNG,RESOLUTION,EXTRA_LEFS)
 define picture
-	env DEF=$(1) IMAGE=$(2) RESOLUTION=0.08 EXTRA_LEFS= QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(basename $(2)).log 2>&1 \
-	  || { tail -20 $(basename $(2)).log; exit 1; }
+	env DEF=$(1) IMAGE=$(2) RESOLUTION=$(3) EXTRA_LEFS="$(4)" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -threads $(THREADS) -exit flow/picture.tcl > $(dir $(2))reports/picture.log 2>&1 \
+	  || { tail -20 $(dir $(2))reports/picture.log; exit 1; }
 endef
 
 # Floorplan and scan check of a placed level.
-# $(call check_floorplan,LEVEL)
+# $(call check_floorplan,LEVEL,EXTRA_LEFS)
 define check_floorplan
-	env LEVEL=$(1) BUILD=$(BUILD)/$(1) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
-	  2>&1 | tee $(BUILD)/$(1)/reports/check_floorplan.log; \
+	mkdir -p $(BUILD)/$(1)/reports
+	env LEVEL=$(1) BUILD=$(BUILD)/$(1) EXTRA_LEFS="$(2)" $(OPENROAD) -no_init -threads $(THREADS) \
+	  -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$(1)/reports/check_floorplan.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 endef
 
