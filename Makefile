@@ -1,66 +1,270 @@
-# Viviers-TRFE: synthesis and layout of the lane partition and the top
+# Viviers-TRFE: the lane partition and the top, from RTL to placement
 
 SHELL := /bin/bash
 THREADS ?= 8
 BUILD := build
+STAMPS := $(BUILD)/stamps
+SIGNOFF := signoff
+
+# A stage that fails leaves no output behind, so the next run redoes it.
+.DELETE_ON_ERROR:
 
 include tools/tools.mk
+include tools/top.mk
 
-.PHONY: all lane ci-lane clean-lane
-.PHONY: synth-lane floorplan-lane pdn-lane scan-lane place-lane picture-lane check-lane equiv-lane
+.PHONY: all lane top early check ci ci-flow function function-trfe_lane function-trfe model model-test clean FORCE
+.PHONY: synth-lane floorplan-lane pdn-lane scan-lane place-lane picture-lane equiv-lane check-lane early-lane
+.PHONY: views-lane synth-top floorplan-top pdn-top scan-top place-top picture-top check-top early-top
 
-all: lane
+all: lane top
 
 # RTL of a level, as its design file lists it
 rtl_of = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
+# An SDC or Tcl file with every file that it sources
+sourced = $(shell sed -n 's/^[[:space:]]*source[[:space:]]\{1,\}\([^[:space:];]*\).*/\1/p' $(1))
+with_sourced = $(1) $(foreach file,$(call sourced,$(1)),$(call with_sourced,$(file)))
+
+# Content stamps
+# Every stage depends on a stamp of its inputs instead of the inputs
+# themselves. The stamp's own rule always runs, but rewrites the stamp only
+# when an input's content or a setting has changed, so a new date alone
+# (a fresh checkout, a touched file) redoes nothing.
+# $(call stamp,SETTINGS), as the recipe of $(STAMPS)/NAME
+stamp = @scripts/stamp.sh $@ '$(strip $(1))' $(filter-out FORCE,$^)
+
+FORCE:
+
 # Lane partition
 
 LANE := $(BUILD)/trfe_lane
-LANE_RTL ?= $(call rtl_of,trfe_lane)
+LANE_RTL := $(call rtl_of,trfe_lane)
 LANE_SDC := constraints/trfe_lane.func.sdc
-LANE_CONSTRAINTS := $(LANE_SDC) constraints/trfe_lane.shift.sdc constraints/trfe_lane.ports.sdc constraints/derates.sdc
 LANE_SETTINGS := flow/load.tcl flow/asap7.tcl flow/trfe_lane.tcl
+LANE_LAYOUT := $(call with_sourced,$(LANE_SDC)) $(LANE_SETTINGS)
 
-$(LANE)/synth.v: $(LANE_RTL) $(LANE_CONSTRAINTS) tools/synth.tcl flow/asap7.tcl
+$(STAMPS)/trfe_lane.synth: $(LANE_RTL) $(call with_sourced,$(LANE_SDC)) tools/synth.tcl flow/asap7.tcl FORCE
+	$(call stamp,$(SYNTH_VERSION) $(LANE_RTL))
+$(LANE)/synth.v: $(STAMPS)/trfe_lane.synth
 	$(call synthesize,trfe_lane,$(LANE),$(LANE_RTL),$(LANE_SDC),,,)
 
-$(LANE)/floorplan.odb: $(LANE)/synth.v flow/floorplan.tcl $(LANE_SETTINGS)
+$(STAMPS)/trfe_lane.floorplan: $(LANE)/synth.v flow/floorplan.tcl $(LANE_LAYOUT) FORCE
+	$(call stamp,$(PNR_VERSION))
+$(LANE)/floorplan.odb $(LANE)/floorplan.def &: $(STAMPS)/trfe_lane.floorplan
 	$(call layout,floorplan,trfe_lane,$(LANE_SDC),,)
 
-$(LANE)/pdn.odb: $(LANE)/floorplan.odb flow/pdn.tcl
+$(STAMPS)/trfe_lane.pdn: $(LANE)/floorplan.odb flow/pdn.tcl $(LANE_LAYOUT) FORCE
+	$(call stamp,$(PNR_VERSION))
+$(LANE)/pdn.odb $(LANE)/pdn.def &: $(STAMPS)/trfe_lane.pdn
 	$(call layout,pdn,trfe_lane,$(LANE_SDC),,)
 
-$(LANE)/scan.odb: $(LANE)/pdn.odb flow/scan.tcl
+$(STAMPS)/trfe_lane.scan: $(LANE)/pdn.odb flow/scan.tcl $(LANE_LAYOUT) FORCE
+	$(call stamp,$(PNR_VERSION))
+$(LANE)/scan.odb $(LANE)/scan.def &: $(STAMPS)/trfe_lane.scan
 	$(call layout,scan,trfe_lane,$(LANE_SDC),,)
 
-$(LANE)/place.odb: $(LANE)/scan.odb flow/place.tcl flow/stitch.tcl
+$(STAMPS)/trfe_lane.place: $(LANE)/scan.odb flow/place.tcl flow/stitch.tcl $(LANE_LAYOUT) FORCE
+	$(call stamp,$(PNR_VERSION))
+$(LANE)/place.odb $(LANE)/place.def &: $(STAMPS)/trfe_lane.place
 	$(call layout,place,trfe_lane,$(LANE_SDC),,)
 
-$(BUILD)/trfe_lane_place.png: $(LANE)/place.odb flow/picture.tcl
-	$(call picture,$(LANE)/place.def,$@)
+$(STAMPS)/trfe_lane.picture: $(LANE)/place.def flow/picture.tcl flow/asap7.tcl FORCE
+	$(call stamp,$(OPENROAD_VERSION))
+$(LANE)/place.png: $(STAMPS)/trfe_lane.picture
+	$(call picture,$(LANE)/place.def,$@,0.08,)
+
+# Checks leave a mark when they pass; remove it to run one again.
+$(STAMPS)/trfe_lane.equiv: $(LANE)/place.odb $(LANE_RTL) tools/reference.tcl tools/equiv_netlist.tcl \
+  $(LANE_SETTINGS) FORCE
+	$(call stamp,$(SYNTH_VERSION) $(PNR_VERSION) $(EQUIV_VERSION) $(LANE_RTL))
+$(STAMPS)/trfe_lane.equiv.passed: $(STAMPS)/trfe_lane.equiv
+	$(call prove,trfe_lane,$(LANE_RTL),place)
+	touch $@
+
+$(STAMPS)/trfe_lane.check: $(LANE)/floorplan.def $(LANE)/place.def scripts/check_floorplan.tcl \
+  flow/asap7.tcl flow/trfe_lane.tcl signoff/trfe_lane.limits.toml FORCE
+	$(call stamp,$(OPENROAD_VERSION))
+$(STAMPS)/trfe_lane.check.passed: $(STAMPS)/trfe_lane.check
+	$(call check_floorplan,trfe_lane,)
+	touch $@
 
 synth-lane: $(LANE)/synth.v
 floorplan-lane: $(LANE)/floorplan.odb
 pdn-lane: $(LANE)/pdn.odb
 scan-lane: $(LANE)/scan.odb
 place-lane: $(LANE)/place.odb
-picture-lane: $(BUILD)/trfe_lane_place.png
+picture-lane: $(LANE)/place.png
+equiv-lane: $(STAMPS)/trfe_lane.equiv.passed
+check-lane: $(STAMPS)/trfe_lane.check.passed
 lane: place-lane picture-lane
 
-check-lane: $(LANE)/place.odb scripts/check_floorplan.tcl
-	$(call check_floorplan,trfe_lane)
+# Lane views
+# Abstract and timing views of the placed lane, for the top. The slow
+# session also writes the lane's power for the top's drop estimate.
 
-equiv-lane: $(LANE)/place.odb tools/reference.tcl tools/equiv_netlist.tcl
-	$(call prove,trfe_lane,$(LANE_RTL),place)
+VIEWS := $(BUILD)/trfe_lane_views
+VIEW_INPUTS := $(LANE)/place.odb flow/abstract.tcl flow/asap7.tcl flow/trfe_lane.tcl $(call with_sourced,$(LANE_SDC))
+LANE_LEF := $(VIEWS)/trfe_lane.lef
+LANE_LIBS := $(VIEWS)/trfe_lane_SS.lib $(VIEWS)/trfe_lane_TT.lib $(VIEWS)/trfe_lane_FF.lib
+LANE_POWER := $(VIEWS)/trfe_lane_power.txt
 
-# Continuous integration: the lane from RTL through global placement, its
-# equivalence with the RTL and the floorplan check, from a clean build.
-ci-lane:
-	rm -rf $(LANE)
-	time $(MAKE) --no-print-directory place-lane
-	time $(MAKE) --no-print-directory equiv-lane
-	time $(MAKE) --no-print-directory check-lane
+$(STAMPS)/trfe_lane_views.SS: $(VIEW_INPUTS) FORCE
+	$(call stamp,$(PNR_VERSION))
+$(VIEWS)/trfe_lane_SS.lib $(LANE_LEF) $(LANE_POWER) &: $(STAMPS)/trfe_lane_views.SS
+	$(call abstract,SS,$(LANE)/place.odb,$(LANE_SDC),$(VIEWS))
 
-clean-lane:
-	rm -rf $(LANE) $(BUILD)/trfe_lane_place.png
+$(STAMPS)/trfe_lane_views.TT: $(VIEW_INPUTS) FORCE
+	$(call stamp,$(PNR_VERSION))
+$(VIEWS)/trfe_lane_TT.lib: $(STAMPS)/trfe_lane_views.TT
+	$(call abstract,TT,$(LANE)/place.odb,$(LANE_SDC),$(VIEWS))
+
+$(STAMPS)/trfe_lane_views.FF: $(VIEW_INPUTS) FORCE
+	$(call stamp,$(PNR_VERSION))
+$(VIEWS)/trfe_lane_FF.lib: $(STAMPS)/trfe_lane_views.FF
+	$(call abstract,FF,$(LANE)/place.odb,$(LANE_SDC),$(VIEWS))
+
+views-lane: $(LANE_LEF) $(LANE_LIBS) $(LANE_POWER)
+
+# Top
+
+TOP := $(BUILD)/trfe
+TOP_SDC := constraints/trfe.func.sdc
+TOP_SETTINGS := flow/load.tcl flow/asap7.tcl flow/trfe.tcl
+TOP_LAYOUT := $(call with_sourced,$(TOP_SDC)) $(TOP_SETTINGS) $(VIEWS)/trfe_lane_SS.lib
+
+# The top's RTL without the lane's inner modules; the lane's own file stays
+# to declare the black box.
+LANE_INNER := $(filter-out rtl/trfe_pkg.sv rtl/clock_gate.sv rtl/trfe_lane.sv,$(LANE_RTL))
+TOP_RTL := $(filter-out $(LANE_INNER),$(call rtl_of,trfe))
+
+top_layout = $(call layout,$(1),trfe,$(TOP_SDC),$(VIEWS)/trfe_lane_SS.lib,$(LANE_LEF))
+
+$(STAMPS)/trfe.synth: $(TOP_RTL) $(call with_sourced,$(TOP_SDC)) tools/synth_top.tcl flow/asap7.tcl \
+  $(VIEWS)/trfe_lane_SS.lib $(LANE_LEF) FORCE
+	$(call stamp,$(SYNTH_VERSION) $(TOP_RTL))
+$(TOP)/synth.v: $(STAMPS)/trfe.synth
+	$(call synthesize_top,$(TOP),$(TOP_RTL),$(TOP_SDC),$(VIEWS)/trfe_lane_SS.lib,$(LANE_LEF))
+
+$(STAMPS)/trfe.floorplan: $(TOP)/synth.v flow/top_floorplan.tcl flow/top_straps.tcl $(TOP_LAYOUT) $(LANE_LEF) FORCE
+	$(call stamp,$(PNR_VERSION))
+$(TOP)/floorplan.odb $(TOP)/floorplan.def &: $(STAMPS)/trfe.floorplan
+	$(call top_layout,top_floorplan)
+
+$(STAMPS)/trfe.pdn: $(TOP)/floorplan.odb flow/top_pdn.tcl flow/top_straps.tcl $(TOP_LAYOUT) FORCE
+	$(call stamp,$(PNR_VERSION))
+$(TOP)/pdn.odb $(TOP)/pdn.def &: $(STAMPS)/trfe.pdn
+	$(call top_layout,top_pdn)
+
+$(STAMPS)/trfe.scan: $(TOP)/pdn.odb flow/scan.tcl $(TOP_LAYOUT) FORCE
+	$(call stamp,$(PNR_VERSION))
+$(TOP)/scan.odb $(TOP)/scan.def &: $(STAMPS)/trfe.scan
+	$(call top_layout,scan)
+
+$(STAMPS)/trfe.place: $(TOP)/scan.odb flow/top_place.tcl flow/stitch.tcl $(TOP_LAYOUT) $(LANE_POWER) FORCE
+	$(call stamp,$(PNR_VERSION))
+$(TOP)/place.odb $(TOP)/place.def &: export LANE_POWER := $(LANE_POWER)
+$(TOP)/place.odb $(TOP)/place.def &: $(STAMPS)/trfe.place
+	$(call top_layout,top_place)
+
+$(STAMPS)/trfe.picture: $(TOP)/place.def flow/picture.tcl flow/asap7.tcl $(LANE_LEF) FORCE
+	$(call stamp,$(OPENROAD_VERSION))
+$(TOP)/place.png: $(STAMPS)/trfe.picture
+	$(call picture,$(TOP)/place.def,$@,0.12,$(LANE_LEF))
+
+$(STAMPS)/trfe.check: $(TOP)/floorplan.def $(TOP)/place.def $(LANE_LEF) scripts/check_floorplan.tcl \
+  flow/asap7.tcl flow/trfe.tcl signoff/trfe.limits.toml FORCE
+	$(call stamp,$(OPENROAD_VERSION))
+$(STAMPS)/trfe.check.passed: $(STAMPS)/trfe.check
+	$(call check_floorplan,trfe,$(LANE_LEF))
+	touch $@
+
+synth-top: $(TOP)/synth.v
+floorplan-top: $(TOP)/floorplan.odb
+pdn-top: $(TOP)/pdn.odb
+scan-top: $(TOP)/scan.odb
+place-top: $(TOP)/place.odb
+picture-top: $(TOP)/place.png
+check-top: $(STAMPS)/trfe.check.passed
+top: views-lane place-top picture-top
+
+# Early sign-off runs
+# Constraints and taps of each level on its placed DEF. Each run empties
+# its own folder, and a failed run fails make.
+# $(call early,NAME,DEF)
+define early
+	mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --early $(2) --out $(BUILD)/signoff/$(1).early \
+	  2>&1 | tee $(BUILD)/signoff/$(1).early.log; test $${PIPESTATUS[0]} -eq 0
+endef
+SIGNOFF_VERSION = $(eval SIGNOFF_VERSION := $$(shell $(SIGNOFF) --version))$(SIGNOFF_VERSION)
+
+$(STAMPS)/trfe_lane.early: $(LANE)/place.def signoff/trfe_lane.toml signoff/trfe_lane.limits.toml designs/trfe_lane.json \
+  $(call with_sourced,constraints/trfe_lane.func.sdc) $(call with_sourced,constraints/trfe_lane.shift.sdc) FORCE
+	$(call stamp,$(SIGNOFF_VERSION))
+$(STAMPS)/trfe_lane.early.passed: $(STAMPS)/trfe_lane.early
+	$(call early,trfe_lane,$(LANE)/place.def)
+	touch $@
+
+$(STAMPS)/trfe.early: $(TOP)/place.def signoff/trfe.toml signoff/trfe.limits.toml designs/trfe.json \
+  $(call with_sourced,constraints/trfe.func.sdc) $(call with_sourced,constraints/trfe.shift.sdc) \
+  $(LANE_LEF) $(LANE_LIBS) FORCE
+	$(call stamp,$(SIGNOFF_VERSION))
+$(STAMPS)/trfe.early.passed: $(STAMPS)/trfe.early
+	$(call early,trfe,$(TOP)/place.def)
+	touch $@
+
+early-lane: $(STAMPS)/trfe_lane.early.passed
+early-top: $(STAMPS)/trfe.early.passed
+early: early-lane early-top
+check: check-lane check-top
+
+# Continuous integration
+# From a clean build: the lane through placement, its equivalence with the
+# RTL, both levels' floorplan checks and early runs, and the top through
+# placement. Each step's time goes to build/ci_times.txt.
+# $(call timed,STEP,TARGETS)
+define timed
+	@start=$$(date +%s); $(MAKE) --no-print-directory $(2) || exit 1; \
+	  echo "ci: $(1) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/ci_times.txt
+endef
+
+ci-flow:
+	@mkdir -p $(BUILD); echo "ci: start $$(date +%s)" > $(BUILD)/ci_times.txt
+	$(call timed,lane,place-lane)
+	$(call timed,equivalence,equiv-lane)
+	$(call timed,lane check,check-lane)
+	$(call timed,lane early,early-lane)
+	$(call timed,lane views,views-lane)
+	$(call timed,top,place-top)
+	$(call timed,top check,check-top)
+	$(call timed,top early,early-top)
+	@start=$$(sed -n 's/^ci: start //p' $(BUILD)/ci_times.txt); \
+	  echo "ci: total $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/ci_times.txt
+
+# Function checks
+# The sign-off command's lock, design, bench and mutant checks at each level,
+# each run in its own folder. The lane is tested where it stands, by the
+# top's bench.
+FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_THREADS ?= 3
+function-trfe_lane function-trfe: function-%:
+	mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run signoff/$*.toml -j $(FUNCTION_THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$*.function \
+	  2>&1 | tee $(BUILD)/signoff/$*.function.log; test $${PIPESTATUS[0]} -eq 0
+function: function-trfe_lane function-trfe
+
+# Reference model
+# The model's own tests, and the bench cases that it writes.
+model-test:
+	python3 model/test_model.py
+model:
+	python3 model/gen_cases.py
+
+# The flow, both levels' function checks and the model's tests side by side
+# from a clean build.
+ci:
+	$(MAKE) --no-print-directory clean
+	$(MAKE) --no-print-directory -j 4 ci-flow function-trfe_lane function-trfe model-test
+
+clean:
+	rm -rf $(LANE) $(VIEWS) $(TOP) $(STAMPS) $(BUILD)/signoff/trfe_lane.early* $(BUILD)/signoff/trfe.early*

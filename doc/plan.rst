@@ -371,3 +371,79 @@ ORs its domain's synchronous reset into the enable, so that a reset is taken
 during bubbles and before any register has been written, and drives the test
 enable from ``test_mode``. All flops are scan flops. Chains stay in one clock
 domain. The lanes' chains are lane ports in the RTL.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle. The lanes stand in two rows of three:
+``u_lane0``, ``u_lane1`` and ``u_lane2`` from west to east in the north row,
+and ``u_lane5``, ``u_lane4`` and ``u_lane3`` from west to east in the south
+row, turned R180. Every lane's own south edge, where its port registers and
+macros sit, then faces the band between the rows, and its own east edge faces
+lane ``k+1``. The ring folds at both ends of the band, so every link to a next
+neighbour crosses one channel, the wrap from lane 5 to lane 0 included. The
+links to the lane two places on pass over the lane between them on M6 and M7.
+
+A column on the west side holds the 35 x 35 um keep-out for the sample-clock
+PLL at its north end (a placement blockage and a routing blockage on every
+layer), ``clk`` just below it, and the ``adc_*`` pins at the band's height.
+The APB and test pins sit on the south edge below the column, and the
+``det_*`` pins on the east edge at the band's height. The top's own logic is
+placed by the timing-driven placer into the column, the band and the
+channels, next to the lane pins it serves. Top nets cross the lanes on M6 and
+M7 only.
+
+Sizes
+~~~~~
+
+With a west column of ``c`` um, channels and band of ``b`` um and a lane of
+``w`` by ``h`` um, the die is ``W = c + 3w + 2b`` wide and ``H = 2h + b``
+high. ``W = 1.5 H`` then gives ``h - w = (c + 2b - 1.5 b) / 3``, which is
+15.33 um for ``c = 40`` and ``b = 12``. The lane's core area comes from 50%
+utilization of its synthesized cells and macros, and its aspect from that
+difference. The die height is rounded to a pair of rows and the width to a
+whole number of sites, the channels take the widest track-aligned value within
+12 um, and the column takes what is left of the width. The figures of the
+current floorplan are in the README.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's budgets are the specification's: 400 ps into ``adc_*``, 500 ps out
+of ``det_*``, 4.0 ns in and 4.5 ns out on ``apb_*``, each counted from the
+mean clock arrival at the port registers. Every transfer between the top and a
+lane, or between two lanes, runs flop to flop in one 1000 ps cycle. Of that
+cycle each lane keeps 270 ps at its end (the port flop's clock to output and
+buffer, or the input buffer and setup), 30 ps is uncertainty, and 700 ps
+belongs to the outside: the other level's flop and the wire between. Every lane
+input therefore has 700 ps of input delay and every lane output 700 ps of
+output delay. A ring link leaves 430 ps for the wire, enough for a 12 um
+channel or the 100 um run over the next lane on M6 and M7. The split is kept
+with the constraints in ``constraints/README.rst``.
+
+Clock
+~~~~~
+
+``clk`` enters on the west edge below the keep-out. The top builds one tree
+that drives the six lanes' ``clk`` pins and its own registers, balanced
+against each lane's insertion delay. ``pclk`` reaches only the APB side.
+
+Power
+~~~~~
+
+Lanes have M1 rails, M2 rails over them, and M5 straps that are also their
+supply pins, with straps over every macro. The top adds M5 straps over its own
+rows, M6 straps that cross and join the lanes' M5 straps, and M7 straps that
+are its supply pins. The static drop of 3% per rail is shared as 1% inside a
+lane and 2% at the top, since the two drops add. Each single-port macro is
+taken at 1.5 mW and each two-port macro at 2 mW, on top of the power that
+their Liberty views already give, and the lane grid is designed for the sum.
+
+Scan
+~~~~
+
+Every flop is swapped for the kit's scan flop after the floorplan, and the
+chains are stitched by location after global placement. A lane has two chains
+on ``clk``, on its ``scan_in`` and ``scan_out`` ports. The top's chains 0 to 11
+run through the lanes, and chains 12 to 15 hold the top's own flops, chain 15
+those on ``pclk``. No chain ends on a synchronizer's first stage.

@@ -56,4 +56,24 @@ if {$corner eq "SS"} {
       [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
   }
   write_abstract_lef -bloat_occupied_layers $views/trfe_lane.lef
+
+  # Power of one lane for the top's drop estimate: its cells with the
+  # default activity and the macros' own Liberty power, plus the power that
+  # the lane's settings add to each macro.
+  source flow/trfe_lane.tcl
+  with_output_to_variable text { report_power }
+  if {![regexp {\nTotal\s+\S+\s+\S+\s+\S+\s+(\S+)} $text -> total]} {
+    error "abstract: no total in the power report"
+  }
+  set added 0.0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $macro_extra_mw $master]} {
+      set added [expr {$added + [dict get $macro_extra_mw $master]}]
+    }
+  }
+  set channel [open $views/trfe_lane_power.txt w]
+  puts $channel [format "power_mw %.3f" [expr {1e3 * $total + $added}]]
+  close $channel
+  puts [format "abstract: lane power %.3f mW, %.3f mW of it added to the macros" [expr {1e3 * $total + $added}] $added]
 }

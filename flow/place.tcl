@@ -40,24 +40,7 @@ improve_placement
 optimize_mirroring
 check_placement -verbose
 
-# every supply pin on a net of its kind, and every net joined to the grid
-set open {}
-foreach inst [$block getInsts] {
-  foreach term [$inst getITerms] {
-    set kind [[$term getMTerm] getSigType]
-    if {$kind ni {POWER GROUND}} continue
-    set net [$term getNet]
-    if {$net eq "NULL" || [$net getSigType] ne $kind} {
-      lappend open [$inst getName]/[[$term getMTerm] getName]
-    }
-  }
-}
-if {[llength $open]} {
-  error "place: [llength $open] supply pins on no supply net, such as [lrange $open 0 4]"
-}
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
+check_supplies place
 
 # reports
 estimate_parasitics -placement

@@ -29,9 +29,12 @@ proc clock_root {net} {
   return ""
 }
 
+# The database escapes the brackets of a name (stage\[0\]), which the
+# patterns are not written for.
 proc first_stage {inst} {
+  set name [string map {\\ {}} [$inst getName]]
   foreach pattern $::sync_first_stages {
-    if {[string match $pattern [$inst getName]]} {
+    if {[string match $pattern $name]} {
       return 1
     }
   }

@@ -176,9 +176,15 @@ set stretches [dict create \
   column        [list [dbu 2.0] [expr {$column - [dbu 2.0]}]]]
 
 # M5 straps of the top's grid, which south pins keep clear of
+source flow/top_straps.tcl
 set straps {}
-for {set strap [dbu $m5_strap_offset]} {$strap < $die_width} {incr strap [dbu $m5_strap_pitch]} {
-  lappend straps $strap [expr {$strap + [dbu [expr {$m5_strap_width + $m5_strap_spacing}]]}]
+set core_west [[$block getCoreArea] xMin]
+foreach strap_set [m5_strap_sets $block] {
+  lassign $strap_set centre pitch count
+  for {set index 0} {$index < $count} {incr index} {
+    set ground [expr {$core_west + [dbu [expr {$centre + $index * $pitch}]]}]
+    lappend straps $ground [expr {$ground + [dbu [expr {$m5_strap_width + $m5_strap_spacing}]]}]
+  }
 }
 set strap_keepout [dbu [expr {$m5_strap_width / 2 + $m5_strap_spacing}]]
 

@@ -45,6 +45,7 @@ detailed_placement
 improve_placement
 optimize_mirroring
 check_placement -verbose
+check_supplies place
 
 # reports
 estimate_parasitics -placement
@@ -106,6 +107,26 @@ foreach inst [$block getInsts] {
 set total [tcl::mathop::+ {*}[dict values $counts]]
 dict for {vt count} $counts {
   puts [format "place: %-2s %6d cells, %4.1f%%" $vt $count [expr {100.0 * $count / $total}]]
+}
+
+# Static drop, an estimate: the top's cells at the slow corner with the
+# default activity, and each lane at the power of its own placed database,
+# the macros' stated power included. The grid is fed along every M7 strap,
+# as the sign-off feeds it over the supply pins.
+set channel [open $::env(LANE_POWER)]
+set text [read $channel]
+close $channel
+if {![regexp {power_mw\s+(\S+)} $text -> lane_mw]} {
+  error "place: no lane power in $::env(LANE_POWER)"
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $lane_master} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {1e-3 * $lane_mw}]
+  }
+}
+puts [format "place: drop estimate with %.1f mW in each lane" $lane_mw]
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -source_type FULL -voltage_file $reports/place_ir_$net.csv
 }
 
 save_stage place

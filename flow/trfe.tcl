@@ -57,10 +57,14 @@ set clock_layers M4-M7
 # join them, and the M7 straps are also the supply pins.
 set supply_pin_layer M7
 set rail_pitch 0.54
+# M5 straps are fitted to each stretch of rows with a pair at both ends,
+# because a rail that runs on past its last via stack beside a lane drops
+# too far under the loop logic in the channels. The channels, where that
+# logic packs densest, take twice the straps of the column and the band.
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m5_strap_pitch 2.7
-set m5_strap_offset 0.3
+set m5_channel_strap_pitch 1.35
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4
@@ -77,7 +81,7 @@ set m6_m7_cut_pitch 0.078
 # core flops and 15 the APB side. No chain may end on a synchronizer's first
 # stage.
 set scan_chains {clk {12 13 14} pclk {15}}
-set sync_first_stages {*u_*sync*.stage\[0\]* *u_reset.stage\[0\]*}
+set sync_first_stages {{*u_*sync*.stage\[0\]*} {*u_reset.stage\[0\]*}}
 
 # placement
 set place_density 0.60

@@ -29,19 +29,34 @@ set targets {
     slvt_share 25.0
   }
   trfe {
-    aspect 1.5
+    aspect {3 2}
     pins {
       adc_* {west 0.0 1.0}
       clk {west 0.0 1.0}
       det_* {east 0.0 1.0}
-      * {south 0.0 1.0}
+      apb_* {south 0.0 1.0}
+      pclk {south 0.0 1.0}
+      presetn {south 0.0 1.0}
+      rst_n {south 0.0 1.0}
+      scan_* {south 0.0 1.0}
+      test_mode {south 0.0 1.0}
     }
     facing {}
     macros {}
     macro_half any
+    lanes {
+      u_lane0 {north 0 R0}
+      u_lane1 {north 1 R0}
+      u_lane2 {north 2 R0}
+      u_lane5 {south 0 R180}
+      u_lane4 {south 1 R180}
+      u_lane3 {south 2 R180}
+    }
+    lane_master trfe_lane
+    channel_limit 12.0
     keepouts {{northwest 35.0 35.0}}
     chains {clk 15 pclk 1}
-    sync_first_stages {*u_*sync*.stage\[0\]*}
+    sync_first_stages {{*u_*sync*.stage\[0\]*} {*u_reset.stage\[0\]*}}
     slvt_share 25.0
   }
 }
@@ -61,20 +76,24 @@ set target [dict get $targets $level]
 # flow settings and the specification's routing limits
 source flow/asap7.tcl
 source flow/$level.tcl
-set limits [open signoff/$level.limits.toml]
-set routing [dict create]
-set section ""
-while {[gets $limits line] >= 0} {
-  if {[regexp {^\s*\[(.*)\]\s*$} $line -> section]} continue
-  if {$section eq "routing" && [regexp {^\s*(\w+)\s*=\s*"(\w+)"} $line -> key value]} {
-    dict set routing $key $value
+proc routing_limits {name} {
+  set limits [open signoff/$name.limits.toml]
+  set routing [dict create]
+  set section ""
+  while {[gets $limits line] >= 0} {
+    if {[regexp {^\s*\[(.*)\]\s*$} $line -> section]} continue
+    if {$section eq "routing" && [regexp {^\s*(\w+)\s*=\s*"(\w+)"} $line -> key value]} {
+      dict set routing $key $value
+    }
   }
+  close $limits
+  if {![dict exists $routing top_layer] || ![dict exists $routing top_supply_layer]} {
+    puts "FAIL signoff/$name.limits.toml names no routing layers"
+    exit 2
+  }
+  return $routing
 }
-close $limits
-if {![dict exists $routing top_layer] || ![dict exists $routing top_supply_layer]} {
-  puts "FAIL signoff/$level.limits.toml names no routing layers"
-  exit 2
-}
+set routing [routing_limits $level]
 
 foreach file [list $build/floorplan.def $build/place.def] {
   if {![file exists $file]} {
@@ -83,7 +102,7 @@ foreach file [list $build/floorplan.def $build/place.def] {
   }
 }
 read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
+foreach lef [concat $cell_lefs $macro_lefs $::env(EXTRA_LEFS)] {
   read_lef $lef
 }
 set tech [ord::get_db_tech]
@@ -126,9 +145,9 @@ if {[dict exists $target height_minus_width]} {
     [format "outline %.2f um taller than wide (target %.2f um)" $excess [dict get $target height_minus_width]]
 }
 if {[dict exists $target aspect]} {
-  set aspect [expr {$die_width / $die_height}]
-  verdict [expr {abs($aspect - [dict get $target aspect]) <= 0.005}] \
-    [format "outline %.3f wide to high (target %.3f)" $aspect [dict get $target aspect]]
+  lassign [dict get $target aspect] wide high
+  verdict [expr {[$die dx] * $high == [$die dy] * $wide}] \
+    [format "outline %d x %d database units, exactly %d:%d" [$die dx] [$die dy] $wide $high]
 }
 
 set cell_area 0.0
@@ -155,6 +174,17 @@ foreach inst [$block getInsts] {
 }
 puts [format "placed utilization %.1f%% (cells, taps and macros over the core)" \
   [expr {100.0 * ($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]]
+if {[dict exists $target lanes]} {
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+  }
+  set filled [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 100.0}]
+  verdict [expr {$filled <= 100.0 * $place_density}] \
+    [format "top rows %.1f%% full, %.0f um2 of cells in %.0f um2 (at most the flow's density of %.0f%%)" \
+      $filled $cell_area $row_area [expr {100.0 * $place_density}]]
+}
 set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
 verdict [expr {$share <= [dict get $target slvt_share]}] \
   [format "SLVT %d of %d cells, %.1f%% (at most %.0f%%)" $slvt $cells $share [dict get $target slvt_share]]
@@ -190,14 +220,19 @@ foreach term [$block getBTerms] {
   if {[$term getSigType] in {POWER GROUND}} continue
   lassign [edge_of [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]] side along
   dict set pin_y $name [expr {([$box yMin] + [$box yMax]) / 2}]
+  set ruled 0
   dict for {pattern rule} [dict get $target pins] {
     if {[string match $pattern $name]} {
       lassign $rule want from to
       if {$side ne $want || $along < $from || $along > $to} {
         lappend misplaced "$name ($side, [format %.2f $along])"
       }
+      set ruled 1
       break
     }
+  }
+  if {!$ruled} {
+    lappend misplaced "$name (no edge given)"
   }
 }
 verdict [expr {![llength $misplaced]}] "pin sides and stretches: [llength $misplaced] misplaced [lrange $misplaced 0 4]"
@@ -313,6 +348,75 @@ dict for {prefix rule} [dict get $target macros] {
     [format "macro %s: %s %s at %.3f %.3f, pins %s, inside %d, %s half %d, on grid %d, fixed %d" \
       [$inst getName] [[$inst getMaster] getName] $orient $x0 $y0 $facing $inside [dict get $target macro_half] $half_ok $on_grid [$inst isFixed]]
 }
+
+# lanes: row, order, orientation, channels, band and their own layers
+if {[dict exists $target lanes]} {
+  set rows [dict create]
+  dict for {name place} [dict get $target lanes] {
+    lassign $place row index orient
+    if {![dict exists $macros $name]} {
+      verdict 0 "lane $name: not found"
+      continue
+    }
+    set inst [dict get $macros $name]
+    dict unset macros $name
+    set box [$inst getBBox]
+    set bounds [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    lappend boxes [list $name $bounds]
+    dict set rows $row $index $inst
+    lassign $bounds x0 y0 x1 y1
+    set in_row [expr {$row eq "north" ? $y0 >= $die_height / 2 : $y1 <= $die_height / 2}]
+    set inside [expr {$x0 >= 0 && $y0 >= 0 && $x1 <= $die_width && $y1 <= $die_height}]
+    set ok [expr {[[$inst getMaster] getName] eq [dict get $target lane_master] && [$inst getOrient] eq $orient}]
+    verdict [expr {$ok && $in_row && $inside && [$inst isFixed]}] \
+      [format "lane %s: %s %s at %.3f %.3f, %s row %d, inside %d, fixed %d (target %s, place %d of the %s row from the west)" \
+        $name [[$inst getMaster] getName] [$inst getOrient] $x0 $y0 $row $in_row $inside [$inst isFixed] $orient $index $row]
+  }
+
+  set limit [dict get $target channel_limit]
+  dict for {row places} $rows {
+    set previous ""
+    foreach index [lsort -integer [dict keys $places]] {
+      set inst [dict get $places $index]
+      if {$previous ne ""} {
+        set gap [um [expr {[[$inst getBBox] xMin] - [[$previous getBBox] xMax]}]]
+        verdict [expr {$gap >= 0 && $gap <= $limit}] \
+          [format "channel from %s east to %s %.3f um (at most %.1f)" [$previous getName] [$inst getName] $gap $limit]
+      }
+      set previous $inst
+    }
+  }
+  if {[dict exists $rows north] && [dict exists $rows south]} {
+    set north [tcl::mathfunc::min {*}[lmap inst [dict values [dict get $rows north]] { [$inst getBBox] yMin }]]
+    set south [tcl::mathfunc::max {*}[lmap inst [dict values [dict get $rows south]] { [$inst getBBox] yMax }]]
+    set band [um [expr {$north - $south}]]
+    verdict [expr {$band >= 0 && $band <= $limit}] [format "band between the rows %.3f um (at most %.1f)" $band $limit]
+  }
+
+  # The abstract must keep every pin and obstruction of the lane to the
+  # lane's own layers.
+  set lane_master [[ord::get_db] findMaster [dict get $target lane_master]]
+  set lane_top [dict get [routing_limits [dict get $target lane_master]] top_layer]
+  set used {}
+  foreach term [$lane_master getMTerms] {
+    foreach pin [$term getMPins] {
+      foreach box [$pin getGeometry] {
+        dict set used [[$box getTechLayer] getName] 1
+      }
+    }
+  }
+  foreach box [$lane_master getObstructions] {
+    dict set used [[$box getTechLayer] getName] 1
+  }
+  set above [lmap layer [dict keys $used] {
+    if {[$tech findLayer $layer] eq "NULL" || [[$tech findLayer $layer] getType] ne "ROUTING"} continue
+    if {[level_of $layer] <= [level_of $lane_top]} continue
+    set layer
+  }]
+  verdict [expr {[llength [dict keys $used]] && ![llength $above]}] \
+    "lane abstract on [lsort [dict keys $used]], at or below $lane_top: [llength $above] layers above"
+}
+
 verdict [expr {![dict size $macros]}] "no macro beyond the planned ones: [dict keys $macros]"
 set overlaps 0
 foreach one $boxes {
@@ -331,13 +435,15 @@ foreach entry $boxes {
   lassign [lindex $entry 1] x0 y0 x1 y1
   lappend keepouts [list "halo of [lindex $entry 0]" [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]]
 }
+set own_keepouts {}
 foreach area [dict get $target keepouts] {
   lassign $area corner width height
   switch $corner {
-    northwest { lappend keepouts [list "keep-out $corner" 0 [expr {$die_height - $height}] $width $die_height] }
-    northeast { lappend keepouts [list "keep-out $corner" [expr {$die_width - $width}] [expr {$die_height - $height}] $die_width $die_height] }
+    northwest { lappend own_keepouts [list "keep-out $corner" 0 [expr {$die_height - $height}] $width $die_height] }
+    northeast { lappend own_keepouts [list "keep-out $corner" [expr {$die_width - $width}] [expr {$die_height - $height}] $die_width $die_height] }
   }
 }
+lappend keepouts {*}$own_keepouts
 foreach area $keepouts {
   lassign $area what k0 l0 k1 l1
   set intruders {}
@@ -349,6 +455,59 @@ foreach area $keepouts {
     }
   }
   verdict [expr {![llength $intruders]}] "$what free of cells: [llength $intruders] inside [lrange $intruders 0 2]"
+}
+
+# A keep-out of the level's own needs a placement blockage and a routing
+# blockage on every routing layer over all of it, and holds no wire or pin.
+proc covers {box area} {
+  lassign $area k0 l0 k1 l1
+  expr {[um [$box xMin]] <= $k0 + 1e-6 && [um [$box yMin]] <= $l0 + 1e-6 && [um [$box xMax]] >= $k1 - 1e-6 && [um [$box yMax]] >= $l1 - 1e-6}
+}
+proc overlaps {box area} {
+  lassign $area k0 l0 k1 l1
+  expr {[um [$box xMin]] < $k1 - 1e-6 && $k0 < [um [$box xMax]] - 1e-6 && [um [$box yMin]] < $l1 - 1e-6 && $l0 < [um [$box yMax]] - 1e-6}
+}
+foreach area $own_keepouts {
+  set what [lindex $area 0]
+  set area [lrange $area 1 end]
+  set placement 0
+  foreach blockage [$block getBlockages] {
+    if {[covers [$blockage getBBox] $area]} { set placement 1 }
+  }
+  verdict $placement "$what under a placement blockage"
+
+  set open {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set blocked 0
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box getTechLayer] eq $layer && [covers $box $area]} { set blocked 1 }
+    }
+    if {!$blocked} { lappend open [$layer getName] }
+  }
+  verdict [expr {![llength $open]}] "$what blocked on every routing layer: open on [llength $open] [lrange $open 0 4]"
+
+  set wires {}
+  foreach net [$block getNets] {
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {[overlaps $box $area]} { dict set wires [$net getName] 1 }
+      }
+    }
+    if {[$net getWire] ne "NULL"} {
+      set wire_box [[$net getWire] getBBox]
+      if {$wire_box ne "NULL" && [overlaps $wire_box $area]} { dict set wires [$net getName] 1 }
+    }
+  }
+  foreach term [$block getBTerms] {
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[overlaps $box $area]} { dict set wires "pin [$term getName]" 1 }
+      }
+    }
+  }
+  verdict [expr {![dict size $wires]}] "$what free of wires and pins: [dict size $wires] [lrange [dict keys $wires] 0 4]"
 }
 
 # scan chains, traced from each scan input through buffers and inverters
@@ -388,6 +547,8 @@ proc next_links {net} {
       set inst [$term getInst]
       if {[[$term getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst]
+      } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} [[$term getMTerm] getName] -> index]} {
+        lappend found [list block $inst $index]
       } elseif {[repeater $inst]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal]} { lappend queue [$out getNet] }
@@ -407,6 +568,7 @@ foreach term [$block getBTerms] {
   set net [$term getNet]
   set length 0
   set domains {}
+  set blocks {}
   set last ""
   while 1 {
     set links [next_links $net]
@@ -414,10 +576,24 @@ foreach term [$block getBTerms] {
       lappend broken "chain $index after $length flops ($last): [llength $links] next links [lmap link $links { if {[lindex $link 0] eq {flop}} { [lindex $link 1] getName } else { lindex $link 1 } }]"
       break
     }
-    lassign [lindex $links 0] kind what
+    lassign [lindex $links 0] kind what inner
     if {$kind eq "port"} {
       if {$what ne "scan_out\[$index\]"} { lappend broken "chain $index ends on $what" }
       break
+    }
+    # A hardened block's chain is its own; the trace goes on at its output.
+    if {$kind eq "block"} {
+      set through "[$what getName]/scan_in\[$inner\]"
+      if {[dict exists $chained $through]} {
+        lappend broken "chain $index meets $through twice"
+        break
+      }
+      dict set chained $through $index
+      dict set domains [clock_root [[$what findITerm clk] getNet]] 1
+      set last $through
+      lappend blocks [$what getName]
+      set net [[$what findITerm "scan_out\[$inner\]"] getNet]
+      continue
     }
     if {[dict exists $chained [$what getName]]} {
       lappend broken "chain $index meets [$what getName] twice"
@@ -430,11 +606,13 @@ foreach term [$block getBTerms] {
     set net [[$what findITerm QN] getNet]
   }
   foreach pattern [dict get $target sync_first_stages] {
-    if {[string match $pattern $last]} { lappend broken "chain $index ends on the synchronizer stage $last" }
+    if {[string match $pattern [string map {\\ {}} $last]]} {
+      lappend broken "chain $index ends on the synchronizer stage $last"
+    }
   }
   if {[dict size $domains] != 1} { lappend broken "chain $index spans the clocks [dict keys $domains]" }
   dict incr chain_counts [lindex [dict keys $domains] 0]
-  puts "chain $index: $length flops, clock [dict keys $domains], ends on $last"
+  puts "chain $index: $length flops[expr {[llength $blocks] ? " and the chain of $blocks" : ""}], clock [dict keys $domains], ends on $last"
 }
 set scan_flops 0
 set unchained {}
@@ -443,8 +621,16 @@ foreach inst [$block getInsts] {
   incr scan_flops
   if {![dict exists $chained [$inst getName]]} { lappend unchained [$inst getName] }
 }
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach term [[$inst getMaster] getMTerms] {
+    if {![string match {scan_in\[*\]} [$term getName]]} continue
+    incr scan_flops
+    if {![dict exists $chained "[$inst getName]/[$term getName]"]} { lappend unchained "[$inst getName]/[$term getName]" }
+  }
+}
 verdict [expr {![llength $broken]}] "chains whole, in one clock each, ending on a scan output: [lrange $broken 0 3]"
-verdict [expr {![llength $unchained]}] "every scan flop on a chain: [llength $unchained] of $scan_flops off [lrange $unchained 0 2]"
+verdict [expr {![llength $unchained]}] "every scan flop and block chain on a chain: [llength $unchained] of $scan_flops off [lrange $unchained 0 2]"
 dict for {clock count} [dict get $target chains] {
   set have [expr {[dict exists $chain_counts $clock] ? [dict get $chain_counts $clock] : 0}]
   verdict [expr {$have == $count}] "$count chains clocked by $clock: $have found"

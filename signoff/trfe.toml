@@ -18,8 +18,12 @@ sdc = ["constraints/trfe.shift.sdc"]
 [files]
 synth = "build/trfe/synth.v"
 
+# The hardened lane: its abstract and one timing view a corner, written from
+# its placed database, so that the top judges the lane pins' arcs.
 [[macro]]
 name = "trfe_lane"
+lef = "build/trfe_lane_views/trfe_lane.lef"
+lib = { SS = "build/trfe_lane_views/trfe_lane_SS.lib", TT = "build/trfe_lane_views/trfe_lane_TT.lib", FF = "build/trfe_lane_views/trfe_lane_FF.lib" }
 
 [[macro]]
 name = "fakeram_32x46"
