@@ -1,7 +1,9 @@
 # Viviers-TRFE: the lane partition and the top, from RTL to placement
 
 SHELL := /bin/bash
-THREADS ?= 8
+# Placement repeats exactly only at one thread count, so the flow keeps six.
+# CI shares 15 cores: six for the flow, three and six for the function checks.
+THREADS ?= 6
 BUILD := build
 STAMPS := $(BUILD)/stamps
 SIGNOFF := signoff
@@ -246,10 +248,11 @@ ci-flow:
 # each run in its own folder. The lane is tested where it stands, by the
 # top's bench.
 FUNCTION_CHECKS := lock,design,bench,mutants
-FUNCTION_THREADS ?= 3
+FUNCTION_THREADS_trfe_lane ?= 3
+FUNCTION_THREADS_trfe ?= 6
 function-trfe_lane function-trfe: function-%:
 	mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run signoff/$*.toml -j $(FUNCTION_THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$*.function \
+	$(SIGNOFF) run signoff/$*.toml -j $(FUNCTION_THREADS_$*) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$*.function \
 	  2>&1 | tee $(BUILD)/signoff/$*.function.log; test $${PIPESTATUS[0]} -eq 0
 function: function-trfe_lane function-trfe
 
