@@ -14,7 +14,7 @@ SIGNOFF := signoff
 include tools/tools.mk
 include tools/top.mk
 
-.PHONY: all lane top early check ci ci-flow function function-trfe_lane function-trfe model model-test clean FORCE
+.PHONY: all lane top early check ci ci-flow ci-small function function-trfe_lane function-trfe model model-test elaborate macro-bench clean FORCE
 .PHONY: synth-lane floorplan-lane pdn-lane scan-lane place-lane picture-lane equiv-lane check-lane early-lane
 .PHONY: views-lane synth-top floorplan-top pdn-top scan-top place-top picture-top check-top early-top
 
@@ -263,11 +263,30 @@ model-test:
 model:
 	python3 model/gen_cases.py
 
+# RTL at the ends of the tap range
+# The whole design elaborates at 8 and 14 equalizer taps.
+elaborate:
+	scripts/elaborate_taps.sh $(BUILD)/elaborate 8 14
+
+# Macro models
+# The project's own SRAM models against their bench, in Verilator.
+MACRO_BENCH := $(BUILD)/macro_bench
+macro-bench:
+	rm -rf $(MACRO_BENCH)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
+	  --top-module macro_model_tb --Mdir $(MACRO_BENCH) \
+	  rtl/macro_models/fakeram_32x46.v rtl/macro_models/fakeregfile_32x46.v tb/macro_model_tb.sv \
+	  > $(BUILD)/macro_bench.log 2>&1 || { tail -20 $(BUILD)/macro_bench.log; exit 1; }
+	$(MACRO_BENCH)/Vmacro_model_tb | tee -a $(BUILD)/macro_bench.log | grep -E '^BENCH (PASS|FAIL)' | tail -1 | grep -qx 'BENCH PASS' \
+	  || { tail -20 $(BUILD)/macro_bench.log; exit 1; }
+
 # The flow, both levels' function checks and the model's tests side by side
 # from a clean build.
 ci:
 	$(MAKE) --no-print-directory clean
-	$(MAKE) --no-print-directory -j 4 ci-flow function-trfe_lane function-trfe model-test
+	$(MAKE) --no-print-directory -j 4 ci-flow function-trfe_lane function-trfe ci-small
+
+ci-small: model-test elaborate macro-bench
 
 clean:
 	rm -rf $(LANE) $(VIEWS) $(TOP) $(STAMPS) $(BUILD)/signoff/trfe_lane.early* $(BUILD)/signoff/trfe.early*
