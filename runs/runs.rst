@@ -1,0 +1,84 @@
+Runs
+====
+
+Every run that decided something, latest last. Timing is at SS with 5% OCV
+(10% on the SRAMs) and 30 ps of setup uncertainty, at placement with ideal
+clocks; hold is at the same corner. Nothing is routed yet, so overflow and
+DRC counts do not exist. Area is the placed standard-cell count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+   * - :doc:`001 <001_lane_first_placement>`
+     - before ``be28e63``
+     - lane, 12 taps
+     - placement
+     - -11.2, then +28.8
+     - -11.2, then 0
+     - +8.3
+     - not routed
+     - not routed
+     - 14,584 (synthesis)
+   * - :doc:`002 <002_equalizer_taps>`
+     - ``0bb00b8``
+     - lane
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 14,584 at 12 taps, 16,184 at 14
+   * - :doc:`003 <003_top_first_placement>`
+     - between ``c82c330`` and ``5a32d95``
+     - top, 12 taps
+     - placement
+     - +44.9
+     - 0
+     - +22
+     - none at a trial global route
+     - not routed
+     - 12,138 (synthesis)
+   * - :doc:`004 <004_top_grid>`
+     - ``c3f994d``
+     - top
+     - placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - CI of ``c3f994d``
+     - ``c3f994d``
+     - lane, 14 taps
+     - placement
+     - +32.7
+     - 0
+     - +8.0
+     - not routed
+     - not routed
+     - 17,144 (16,184 after synthesis)
+   * - CI of ``c3f994d``
+     - ``c3f994d``
+     - top
+     - placement
+     - +49.0
+     - 0
+     - +30.7
+     - not routed
+     - not routed
+     - 19,713 (13,200 after synthesis)
+
+Run 004 changed only the top's grid; its figures are static drop estimates and
+stand in the record.
