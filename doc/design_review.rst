@@ -6,8 +6,8 @@ requirements and the plan, and who worked concrete cases through it. Each
 finding below was shown with a failing case, and the specification
 (:doc:`plan`) carries the fix. Rows P1 to P4 were found while the
 specification's stage timing was written, and had the same treatment. The last
-column names the test or run that covers the row. Its status in the current
-revision is kept in the README.
+column names the test or run that covers the row, and says where it has not
+run yet.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +44,10 @@ revision is kept in the README.
        window.
      - serious
      - Main tap held (``MAIN_TAP``), its two neighbours move by the mean of
-       their two updates.
+       their two updates. This holds the delay only while the loop has no
+       lasting phase lag: in the model the other taps build a new main lobe
+       two taps early under a slow frequency ramp or a large offset with
+       ``KI`` = 12, within about 20,000 beats. This weakness is open.
      - model test of a long run with loop and adaptation on, and the same run
        without the constraint showing the drift
    * - R4
@@ -53,6 +56,7 @@ revision is kept in the README.
      - serious
      - Ingress depth ``ceil((T-1)/6)`` beats.
      - model tests at 8 and 14 taps; elaboration of the RTL at 8 and 14 taps
+       (``make elaborate``)
    * - R5
      - A bubble after a beat breaks lanes 4 and 5, which need the next valid
        beat's ``y``: they either interpolate the bubble's held values or meet
@@ -69,7 +73,8 @@ revision is kept in the README.
      - serious
      - The clock gate wrapper ORs the domain's reset into its enable.
      - four-state reset simulation with ``adc_valid`` low through the reset;
-       gate-level simulation from random starts in sign-off
+       gate-level simulation from random starts in sign-off (neither has run
+       yet)
    * - R7
      - A read acknowledged just before a core reset returns reset or mixed
        data with an OKAY response.
@@ -90,7 +95,8 @@ revision is kept in the README.
      - none
      - Kept in the lanes: the 73-bit bus and the frozen pins stay, and the
        growth goes where the requirements put it.
-     - cell count and lane utilization of the drop against 54%
+     - cell count and lane utilization of the drop against 54% (the drop is
+       not built yet)
    * - R10
      - The locked cell figures are twice the estimates.
      - none
@@ -102,7 +108,7 @@ revision is kept in the README.
        about three times the stated figure.
      - minor
      - The lane grid is designed for the sum, with straps over each macro.
-     - lane IR-drop run
+     - lane drop estimate at placement, 0.85% / 0.89% (``runs/runs.rst``)
    * - R12
      - The band between the lane rows has fewer horizontal tracks than the
        nets that leave the west column, and the ``k+2`` ring links cross a
@@ -110,7 +116,8 @@ revision is kept in the README.
      - minor
      - Long runs on M6 over the lanes; the band keeps the sample bus, the
        output path and repeaters.
-     - top global route with no overflow
+     - top global route with no overflow (a trial global route had none; not
+       yet a stage of the flow)
    * - R13
      - The first die guess was not exactly 3:2 and used a high cell density.
      - minor
@@ -134,7 +141,7 @@ revision is kept in the README.
      - minor
      - ``clk``, ``scan_en``, ``test_mode`` and the scan ports are not
        registered.
-     - scan shift simulation through every chain
+     - scan shift simulation through every chain (not run yet)
    * - P1
      - With three beats a word, a beat's read meets the write of a later beat
        to the same word in one cycle whatever the write delay, once bubbles
