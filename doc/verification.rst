@@ -93,7 +93,11 @@ about 100 bits at 1.8, 2.2 and 2.4 samples a bit, with a residual jitter of
 
 Note that with the reset values (``KP = 6``, ``KI = 12``) and adaptation on,
 the loop does not pull in a 300 ppm offset in the model, so every case
-writes ``LOOP_GAIN``.
+writes ``LOOP_GAIN``. A few parts of the cases leave these values on purpose,
+because a well-tuned loop hides some faults. A locked loop with a clean eye
+puts almost no sample near a slicer threshold, and with ``MU = 8`` a change
+of a few LSB in one accumulator is rounded away. Those parts are listed with
+their cases below.
 
 Case format
 -----------
@@ -200,19 +204,30 @@ in every record. The model time is for one case on one core.
        a bit; nominal periods beyond both limits
      - R15
    * - ``lms``
-     - 3,720
-     - 1.0 s
+     - 7,616
+     - 1.5 s
      - taps detuned by up to 30 in alternate directions (reader B also by a
-       gain of 0.8), converging for 2,400 beats with the main tap held; then ``MAIN_TAP`` 0, ``T - 1`` and 15,
-       one reader enabled at a time, and ``LMS_PERIOD`` below 32; every tap
-       read after each part
+       gain of 0.8), converging for 2,400 beats with the main tap held; then
+       ``MAIN_TAP`` 0, ``T - 1`` and 15, one reader enabled at a time, and
+       ``LMS_PERIOD`` below 32; then 400 beats at 2.2 samples a bit with
+       ``MU = 2``, where a change of 4 in any accumulator moves a tap (the
+       taps do not settle at this gain); last, with both readers stopped so
+       that every sum is zero, one round for each ``MAIN_TAP`` from 0 to 15,
+       over written taps and then over their complements, which must leave
+       every tap as written; every tap read after each part
      - R1, P1, P3
    * - ``reset_core``
-     - 1,886
-     - 0.6 s
+     - 2,328
+     - 0.7 s
      - a core reset with samples arriving, reset values read back, the
        registers written again with the banks kept; a second reset during
-       bubbles five cycles after the last beat
+       bubbles five cycles after the last beat; then twice a reset one issue
+       before a round, with every term landed, after which the registers but
+       not the taps are written, so that 40 beats at 2.2 and then 1.8
+       samples a bit run on the reset taps. Their first round, with
+       ``MU = 2`` and ``MAIN_TAP`` 15, shows any term left from before the
+       reset, and at these rates the first beats after the reset, which
+       pair with beats never written, have instants in every position
      - R6, R7, P4
    * - ``bank``
      - 1,356
@@ -223,9 +238,15 @@ in every record. The model time is for one case on one core.
      - R2
    * - ``registers``
      - 828
-     - 0.3 s
-     - reset values, every writable bit, read-only and unmapped addresses, a
-       run with written values and a tap written between segments
+     - 0.4 s
+     - reset values, every writable bit, read-only and unmapped addresses; a
+       run at 2.2 samples a bit with written values away from the reset
+       ones: ``MAIN_TAP`` 4 with adaptation on both readers, and targets of
+       100 and 200 (reader A) and 90 and 180 (reader B), whose thresholds
+       are not multiples of 16; a tap written between segments, then a
+       segment with ``KP = KI = 15`` and nominal periods 1% off, so that the
+       instants drift through the bits and ``z`` also falls between the
+       levels
      -
    * - ``reset_apb``
      - 828
@@ -236,6 +257,48 @@ in every record. The model time is for one case on one core.
 
 ``python3 model/gen_cases.py --taps 8 --out DIR`` writes the same cases for
 another tap count.
+
+Testbench checks
+----------------
+
+Besides playing its case, the testbench makes checks of its own in four runs.
+They are written from :doc:`interface` and use the model's traffic only as
+background.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``bank``
+     - accesses to a running reader's bank during traffic, which must fail
+       and leave the bank alone; every word read back from lanes 0 and 5 and
+       a spread of the others; one reader running while the other's bank is
+       written; ``BANK_LANE`` 6 and 7; the held half
+   * - ``registers``
+     - reset values, every writable bit, no aliasing, read-only and unmapped
+       addresses, address bits 1:0 ignored, and a core reset that restores
+       every register
+   * - ``reset_core``
+     - every register back at its reset value after a core reset; accesses
+       while the core is in reset; a core reset at every point of a read and
+       of a write; an access in the first cycles after the reset ends; then
+       test mode
+   * - ``reset_apb``
+     - the core registers kept through an APB reset; an APB reset at every
+       point of a read and of a write, and in mid-traffic; a transfer held
+       by a master that is not reset; an access in each of the first cycles
+       after the APB reset ends
+
+In test mode the core reset comes straight from ``rst_n``. With no traffic,
+the testbench checks three things. With both resets high the core and the bus
+keep running, so an ``ID`` read ends normally and every register keeps its
+value. A one-cycle low on ``rst_n`` that only the synchronizer saw before
+``test_mode`` rose never resets the core. A one-cycle low while ``test_mode``
+is high resets every register. The clock gates are open in test mode, so a
+register can take the request that the bus left behind. The bus idles at
+``CTRL`` with zero data, so ``CTRL`` is written 0 first and is expected to
+stay 0.
 
 Model tests
 -----------
@@ -288,3 +351,74 @@ lag of the loop. In the model a frequency ramp of 0.04% per 1,000 bits, or an
 integrator weakened to ``KI = 12``, moves the main lobe two taps early within
 about 20,000 beats even with the main tap held, because the other taps build
 a new lobe beside it.
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in
+control logic at each level, and the eight runs must catch 26 and 14 of them.
+At the lane level the same testbench runs with the mutant in all six lanes.
+The last runs (``signoff run signoff/trfe.toml --only mutants`` and the same
+for ``trfe_lane.toml``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+   * - top
+     - 27 of 30
+     - 18 of 20
+   * - lane
+     - 29 of 30
+     - 17 of 20
+
+No test at the ports can catch the survivors, for these reasons:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Reason
+   * - top
+     - ``loop_filter.sv``, bit 5 of 32767 inverted in ``sum_high``
+     - ``sum_high`` is used only with the integrator saturated high. A
+       ``ted`` is at most 8,192 in size (four slots of two products of
+       ``|z| <= 512`` and ``|L| <= 2``), so the sum is at least 24,543
+       either way and clamps to 22,118.
+   * - top
+     - ``loop_nco.sv``, bit 5 of ``instant[2]`` stuck at 0 in the compare
+       with the beat end
+     - The beat end, 49,152, has its low 14 bits clear, so the compare
+       depends on bits 16:14 alone.
+   * - top
+     - ``trfe_regs.sv``, ``bank_lane == 3`` stuck at 1
+     - Reads from lanes 0 to 2 return lane 3's word, but every bank write
+       reaches all six lanes in the same cycle and nothing else writes the
+       banks, so the lanes always hold the same words. The power-on
+       contents are not specified (all ones in the sign-off runs).
+   * - top
+     - ``lane_lms.sv``, term valids of ``u_lane2`` and ``u_lane4``
+     - Both mutants sit in the branch of another lane number, which a lane
+       never takes because ``cfg_lane_id`` is tied at the top. With the
+       mutant in every lane such mutants are caught.
+   * - lane
+     - ``lane_ring.sv``, reset value of bit 39 of ``window_a``
+     - The window is loaded with every valid beat, and the window of an
+       issued beat always comes from such a load.
+   * - lane
+     - ``lane_lms.sv``, ``beat_valid`` stuck at 1 for ``write_entry_q``
+     - The entry then also changes in bubbles, but the history RAM writes
+       only in the cycle after a valid beat, with that beat's entry.
+   * - lane
+     - ``lane_interp.sv``, ``product_valid`` stuck at 1 for ``ip_data``
+     - ``ip_data`` then differs only after a reset and before the first
+       result, while ``ip_valid`` is low. The top takes ``ip_data`` only
+       from lanes with an instant, and :doc:`interface` does not define it
+       while ``ip_valid`` is low.
+   * - lane
+     - ``lane_lms.sv``, the written bit stuck at 1 in ``term_b_valid``
+     - A read-back entry without the written bit is a reset entry, whose
+       samples are zero, so its term is zero either way.

@@ -7,7 +7,7 @@ import time
 
 import numpy as np
 
-from channel import Reader, Settings, fit_taps, interpolator_bank, shifted_bank
+from channel import Reader, Settings, Target, fit_taps, interpolator_bank, nominal_period, shifted_bank
 from trfe_model import (
     BANK, BANK_LANE, CTRL, ID, INTEG_A, INTEG_B, LANES, LMS_CFG, LOOP_GAIN, PERIOD_A, PERIOD_B,
     TAP_A, TAP_B, TARGET_A, TARGET_B, TrfeModel, bank_halves, pack_samples, package_eq_taps)
@@ -133,15 +133,19 @@ class Case:
             self.read(base + 4 * i, 0x3FF)
 
     def configure(self, settings, taps, ctrl, banks=None):
-        """Registers, taps and both banks, then CTRL; settings and taps hold one entry per reader."""
+        """Registers, taps and both banks, then CTRL; settings and taps hold one entry per reader.
+
+        With taps None the tap registers are left alone, so no sweep follows.
+        """
         self.write(PERIOD_A, settings[0].period)
         self.write(PERIOD_B, settings[1].period)
         self.write(LOOP_GAIN, settings[0].loop_gain)
         self.write(TARGET_A, settings[0].target.register)
         self.write(TARGET_B, settings[1].target.register)
         self.write(LMS_CFG, settings[0].lms_cfg)
-        for reader in range(2):
-            self.write_taps(reader, taps[reader])
+        if taps is not None:
+            for reader in range(2):
+                self.write_taps(reader, taps[reader])
         if banks is not None:
             for reader in range(2):
                 self.load_bank(reader, banks[reader])
@@ -168,8 +172,9 @@ def main_tap(taps):
     return 5 if taps >= 12 else taps // 2
 
 
-def channel_taps(samples_per_bit, taps):
-    return fit_taps(dict(samples_per_bit=samples_per_bit), taps=taps, main_tap=main_tap(taps))
+def channel_taps(samples_per_bit, taps, main=None, target=None):
+    main = main_tap(taps) if main is None else main
+    return fit_taps(dict(samples_per_bit=samples_per_bit, target=target), taps=taps, main_tap=main)
 
 
 def detuned(taps, main):
@@ -315,6 +320,40 @@ def case_lms(taps, trace):
         case.traffic([1] * 250, stream)
         case.read_taps(0)
         case.read_taps(1)
+
+    # With MU 2 a change of 4 in any one accumulator moves a tap, where MU 8
+    # would round most such changes away. At 2.2 samples a bit the instants
+    # move through every lane, so every position returns errors.
+    case.comment("MU 2 at 2.2 samples a bit")
+    case.write(CTRL, 0)
+    coarse = Settings(2.2, kp=1, ki=7, mu=2, lms_period=32, main_tap=main)
+    fit = channel_taps(2.2, taps)
+    case.configure([coarse, coarse], [fit, fit], RUN_A | RUN_B | LMS_EN_A | LMS_EN_B)
+    stream = Stream(Reader(403, 2.2, phase=0.2, offset=2e-4, delay=main),
+                    Reader(404, 2.2, phase=-0.3, offset=-1e-4, delay=main), 1800)
+    case.traffic([1] * 400, stream)
+    case.read_taps(0)
+    case.read_taps(1)
+
+    # With both readers stopped the first round restarts every accumulator
+    # from zero, and from then on a round must leave each tap as written,
+    # wherever the main tap is. The second pass writes the complements, so
+    # every bit of every tap is seen both ways.
+    case.comment("rounds with zero sums, the main tap at every position")
+    case.write(CTRL, LMS_EN_A | LMS_EN_B)
+    case.traffic([1] * 40, stream)
+    for flip in (0, 0x3FF):
+        for reader in range(2):
+            case.write_taps(reader, [(0x155 + 0x4B * i + 0x1A6 * reader) ^ flip for i in range(taps)])
+        for main_setting in range(16):
+            held = Settings(2.2, mu=2, lms_period=32, main_tap=main_setting)
+            case.write(LMS_CFG, held.lms_cfg)
+            case.traffic([1] * 40, stream)
+            tap = min(main_setting, taps - 1)
+            case.read(TAP_A + 4 * tap, 0x3FF)
+            case.read(TAP_B + 4 * tap, 0x3FF)
+        case.read_taps(0)
+        case.read_taps(1)
     return case
 
 
@@ -350,6 +389,25 @@ def case_reset_core(taps, trace):
     case.configure([settings, settings], [fit, fit], ctrl)
     case.traffic([1] * 300, stream)
     case.read_state()
+
+    # A reset one issue before a round, once the terms have landed, leaves
+    # the accumulators full. The registers are written again but not the
+    # taps, so the next traffic runs on the reset taps. Its first round, with
+    # MU 2 and no tap held, shows any term left over from before the reset.
+    # The first beats after a reset also pair with beats that were never
+    # written. At 2.2 and then 1.8 samples a bit, the instants of those beats
+    # fall in every position.
+    for seed, rate in ((503, 2.2), (505, 1.8)):
+        case.comment("core reset with the accumulators full, then %.1f samples a bit on the reset taps" % rate)
+        beats = 32 - case.model.issue_count
+        if beats < 8:
+            beats += 32
+        case.traffic([1] * beats + [0] * 30, stream, resets=range(beats + 20, beats + 24))
+        coarse = Settings(rate, kp=1, ki=7, mu=2, lms_period=32, main_tap=15)
+        case.configure([coarse, coarse], None, ctrl)
+        stream = Stream(Reader(seed, rate, phase=0.1, delay=main), Reader(seed + 1, rate, phase=-0.2, delay=main), 200)
+        case.traffic([1] * 40, stream)
+        case.read_state()
     return case
 
 
@@ -442,21 +500,30 @@ def case_registers(taps, trace):
         case.read(addr)
     case.read(ID)
 
-    # a short run with the written values
+    # A short run with written values away from the reset ones: the main tap
+    # one sample earlier, and targets whose thresholds are not multiples of 16.
     sps = 2.2
-    settings = Settings(sps, kp=2, ki=8, mu=9, lms_period=40, main_tap=main)
-    fit = channel_taps(sps, taps)
+    main = main - 1
+    targets = (Target(t1=100), Target(t1=90))
+    settings = [Settings(sps, kp=2, ki=8, mu=9, lms_period=40, main_tap=main, target=target) for target in targets]
+    fits = [channel_taps(sps, taps, main, target) for target in targets]
     bank = interpolator_bank()
-    case.configure([settings, settings], [fit, fit], RUN_A | RUN_B | LMS_EN_A, [bank, bank])
-    for addr in (CTRL, PERIOD_A, LOOP_GAIN, TARGET_A, LMS_CFG):
+    case.configure(settings, fits, RUN_A | RUN_B | LMS_EN_A | LMS_EN_B, [bank, bank])
+    for addr in (CTRL, PERIOD_A, LOOP_GAIN, TARGET_A, TARGET_B, LMS_CFG):
         case.read(addr)
     stream = Stream(Reader(701, sps, phase=0.1, delay=main), Reader(702, sps, phase=0.0, delay=main), 800)
     case.traffic([1] * 400, stream)
     case.read_state()
 
-    # a tap written between segments reaches the lanes
-    case.write(TAP_B + 4 * (main + 2), fit[main + 2] + 20)
+    # A tap written between segments reaches the lanes. The loop is then held
+    # nearly open by the smallest gains against a nominal period 1% long, so
+    # the instants drift through the bits and z takes the values between the
+    # levels, where the thresholds decide.
+    case.write(TAP_B + 4 * (main + 2), fits[1][main + 2] + 20)
     case.read(TAP_B + 4 * (main + 2))
+    case.write(LOOP_GAIN, 0xF0F)
+    case.write(PERIOD_A, nominal_period(sps * 1.01))
+    case.write(PERIOD_B, nominal_period(sps * 0.99))
     case.idle()
     case.traffic([1] * 300, stream)
     case.read_state()

@@ -72,6 +72,7 @@ module trfe_tb;
   // design
   logic        rst_n = 1'b0;
   logic        presetn = 1'b0;
+  logic        test_mode = 1'b0;
   logic        adc_valid = 1'b0;
   logic [35:0] adc_a_data = '0;
   logic [35:0] adc_b_data = '0;
@@ -110,7 +111,7 @@ module trfe_tb;
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
     .scan_en     (1'b0),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_in     (16'h0000),
     .scan_out    (scan_out)
   );
@@ -712,12 +713,15 @@ module trfe_tb;
 
   // registers
   // The integrators follow the loop, so they are judged only at reset.
-  task automatic check_registers(bit after_writes, int seed = 0);
+  task automatic check_registers(bit after_writes, int seed = 0, bit ctrl_cleared = 1'b0);
     logic [31:0] expected;
     foreach (registers[i]) begin
       expected = registers[i].reset;
       if (after_writes && registers[i].writable) begin
         expected = pattern(seed + i) & registers[i].mask;
+      end
+      if (ctrl_cleared && registers[i].address == CTRL_ADDR) begin
+        expected = 32'h0;
       end
       if (!after_writes || registers[i].writable || registers[i].address == ID_ADDR) begin
         apb_read(registers[i].address, expected, 32'hFFFF_FFFF);
@@ -1126,6 +1130,49 @@ module trfe_tb;
     apb_read(ID_ADDR, ID_VALUE, 32'hFFFF_FFFF);
   endtask
 
+  // Test mode takes the core reset straight from rst_n. Its clock gates are
+  // open, so a register may take the request that the bus left behind. The
+  // bus idles at CTRL with zero data, so CTRL is written 0 first and is
+  // expected to stay 0.
+  task automatic test_mode_tests();
+    // both resets high: the core and the bus keep running
+    write_registers(4000);
+    apb_write(CTRL_ADDR, 32'h0);
+    @(negedge clk);
+    test_mode = 1'b1;
+    apb_read(ID_ADDR, ID_VALUE, 32'hFFFF_FFFF);
+    repeat (2) @(negedge pclk);
+    @(negedge clk);
+    test_mode = 1'b0;
+    repeat (2) @(negedge pclk);
+    check_registers(1'b1, 4000, 1'b1);
+
+    // a low that only the synchronizer saw never reaches the core
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    test_mode = 1'b1;
+    repeat (4) @(negedge clk);
+    test_mode = 1'b0;
+    repeat (6) @(negedge pclk);
+    check_registers(1'b1, 4000, 1'b1);
+
+    // one cycle low on the pin resets the core
+    @(negedge clk);
+    test_mode = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    note_core_reset();
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+    test_mode = 1'b0;
+    repeat (6) @(negedge pclk);
+    check_registers(1'b0);
+    apb_read(ID_ADDR, ID_VALUE, 32'hFFFF_FFFF);
+  endtask
+
   task automatic apb_reset_tests();
     apb_result_t result;
     logic [31:0] integ [2];
@@ -1241,7 +1288,10 @@ module trfe_tb;
     case (test_name)
       "registers": register_tests();
       "bank": bank_tests();
-      "reset_core": core_reset_tests();
+      "reset_core": begin
+        core_reset_tests();
+        test_mode_tests();
+      end
       "reset_apb": apb_reset_tests();
       default: ;
     endcase
