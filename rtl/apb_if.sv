@@ -64,7 +64,7 @@ module apb_if (
 
   // The raw presetn also blocks a new transfer, which the synchronized reset
   // would otherwise let through in its first two cycles.
-  assign accept = (state == IDLE) & psel & presetn & ~ack_sync & ~reject_sync;
+  assign accept = (state == IDLE) & psel & presetn & ~bus_reset & ~ack_sync & ~reject_sync;
   assign answer = (state == WAIT) & (ack_sync | reject_sync);
 
   always_ff @(posedge pclk) begin
@@ -98,7 +98,8 @@ module apb_if (
     end
   end
 
-  // held request
+  // The held request keeps no reset, so that it never changes under a
+  // request that the core is still taking.
   logic request_clk;
 
   clock_gate u_gate_request (
@@ -121,13 +122,17 @@ module apb_if (
   clock_gate u_gate_read (
     .clk       (pclk),
     .enable    (answer & ack_sync & ~req_write),
-    .reset     (1'b0),
+    .reset     (bus_reset),
     .test_mode (test_mode),
     .gated_clk (read_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    prdata <= core_rdata;
+    if (bus_reset) begin
+      prdata <= '0;
+    end else begin
+      prdata <= core_rdata;
+    end
   end
 
   // no response reaches the bus while presetn is low

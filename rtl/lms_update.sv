@@ -1,7 +1,7 @@
 // Equalizer adaptation at the top. Every max(LMS_PERIOD, 32)-th issue starts
-// a round that reads one accumulator tap a cycle from all six lanes; we keep
-// the six-lane sum of every tap and, once the last sum is in, update the
-// master taps of the readers with LMS_EN set. The main tap is held and its
+// a round that reads one accumulator tap a cycle from all six lanes. We turn
+// the six-lane sum of every tap into its step and, once the last sum is in,
+// update the master taps of the readers with LMS_EN set. The main tap is held and its
 // two neighbours move by the mean of their sums, so the equalizer cannot
 // drift against the phase loop. Any change of the master taps, by a round or
 // by a register write, is copied to the lanes by a sweep of one tap a cycle.

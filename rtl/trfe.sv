@@ -1,6 +1,6 @@
 // Top level of the timing front end: six lane partitions, the two readers'
 // phase loops, the equalizer adaptation, the output registers and the APB
-// registers. Samples are captured once and fanned out to every lane; each
+// registers. Samples are captured once and fanned out to every lane. Each
 // issue steps the NCOs, the lanes interpolate at the phases they are given,
 // and the results come back here for compaction, slicing and the loop.
 module trfe

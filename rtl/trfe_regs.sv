@@ -196,7 +196,7 @@ module trfe_regs
   end
 
   // held answer for the bus side, kept through a core reset
-  logic       answer_clk;
+  logic                 answer_clk;
   logic [WORD_BITS-1:0] lane_word;
 
   always_comb begin
