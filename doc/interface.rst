@@ -121,9 +121,11 @@ had already taken. A reset of either domain alone returns both sides of the
 handshake to idle, and no transfer is made afterwards that the bus did not
 request.
 
-A transfer that starts within four ``pclk`` cycles after ``rst_n`` rises can
-see the core still in reset, and then ends with ``apb_pslverr`` and no effect.
-One that starts later ends normally.
+The core refuses a request that it sees during its reset or within 32 core
+cycles after the reset ends, and holds the refusal until the request drops, so
+a refusal never races the request. A transfer that starts within four
+``pclk`` cycles after ``rst_n`` rises can therefore end with ``apb_pslverr``
+and no effect. One that starts later ends normally.
 
 Registers
 ---------

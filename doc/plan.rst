@@ -358,7 +358,13 @@ two registers of their own domain. Every other reset is synchronous, because
 the kit's scan flops have no asynchronous reset.
 
 A core reset clears every register of the core domain except the APB read
-data held for the bus, and restarts beat numbering. The RAM contents are kept,
+data held for the bus and the synchronizers' own stages, and restarts beat
+numbering. A lane takes ``rst_n`` into a port register like every other lane
+input, so its registers reset one edge after the top's, in step with the data
+that reaches it one edge late. Registers written over APB must be written
+while no traffic flows: ``LOOP_GAIN``, ``LMS_CFG`` and the targets are read a
+cycle or so away from the edges of the stage table, which shows only when they
+change in mid-traffic. The RAM contents are kept,
 so the coefficient banks survive a core reset, and the history is rewritten
 before it is read. While the core is in reset the ADC port takes nothing,
 every ``det_*`` valid is low, and APB accesses to the core end with
