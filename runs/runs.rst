@@ -80,5 +80,17 @@ DRC counts do not exist. Area is the placed standard-cell count.
      - not routed
      - 19,713 (13,200 after synthesis)
 
+   * - CI of ``e16055e``
+     - ``e16055e``
+     - top
+     - placement
+     - +51.0
+     - 0
+     - +33.3
+     - not routed
+     - not routed
+     - 20,097 (13,518 after synthesis)
+
 Run 004 changed only the top's grid; its figures are static drop estimates and
-stand in the record.
+stand in the record. The lane's figures in the CI of ``e16055e`` equal those
+of ``c3f994d``, whose lane inputs did not change.
