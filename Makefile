@@ -12,9 +12,10 @@ SIGNOFF := signoff
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include tools/sim.mk
 include tools/top.mk
 
-.PHONY: all lane top early check ci ci-flow ci-small function function-trfe_lane function-trfe model model-test elaborate macro-bench clean FORCE
+.PHONY: all lane top early check ci ci-flow ci-small function function-trfe_lane function-trfe model model-test elaborate macro-bench reset-x clean FORCE
 .PHONY: synth-lane floorplan-lane pdn-lane scan-lane place-lane picture-lane equiv-lane check-lane early-lane
 .PHONY: views-lane synth-top floorplan-top pdn-top scan-top place-top picture-top check-top early-top
 
@@ -268,6 +269,11 @@ model:
 elaborate:
 	scripts/elaborate_taps.sh $(BUILD)/elaborate 8 14
 
+# Four-state reset
+# After both resets, with adc_valid low through them, no control output of
+# the block is unknown.
+reset-x: ; $(call simulate,reset_x,reset_x_tb,$(call rtl_of,trfe) $(wildcard rtl/macro_models/*.v) tb/reset_x_tb.sv)
+
 # Macro models
 # The project's own SRAM models against their bench, in Verilator.
 MACRO_BENCH := $(BUILD)/macro_bench
@@ -286,7 +292,7 @@ ci:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory -j 4 ci-flow function-trfe_lane function-trfe ci-small
 
-ci-small: model-test elaborate macro-bench
+ci-small: model-test elaborate macro-bench reset-x
 
 clean:
 	rm -rf $(LANE) $(VIEWS) $(TOP) $(STAMPS) $(BUILD)/signoff/trfe_lane.early* $(BUILD)/signoff/trfe.early*
