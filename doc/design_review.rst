@@ -72,9 +72,9 @@ run yet.
        and the registers stay unknown.
      - serious
      - The clock gate wrapper ORs the domain's reset into its enable.
-     - four-state reset simulation with ``adc_valid`` low through the reset;
-       gate-level simulation from random starts in sign-off (neither has run
-       yet)
+     - four-state reset simulation with ``adc_valid`` low through the reset
+       (``make reset-x``); gate-level simulation from random starts in
+       sign-off (not run yet)
    * - R7
      - A read acknowledged just before a core reset returns reset or mixed
        data with an OKAY response.
