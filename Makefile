@@ -101,6 +101,9 @@ equiv-lane: $(STAMPS)/trfe_lane.equiv.passed
 check-lane: $(STAMPS)/trfe_lane.check.passed
 lane: place-lane picture-lane
 
+# Lane clock tree, routing, GDS and routed views
+include tools/route.mk
+
 # Lane views
 # Abstract and timing views of the placed lane, for the top. The slow
 # session also writes the lane's power for the top's drop estimate.

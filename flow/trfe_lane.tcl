@@ -68,3 +68,35 @@ set sync_first_stages {}
 
 # placement
 set place_density 0.65
+
+# timing modes, each with its constraints; the first is the main one
+set modes {
+  func  constraints/trfe_lane.func.sdc
+  shift constraints/trfe_lane.shift.sdc
+}
+
+# clock tree
+# The platform's clock wire estimate is far above M5's, where the trunks
+# run, so the tree is planned with M5's values. The skew bound keeps every
+# port register within the specification's 50 ps of the mean arrival.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 35
+set clock_max_slew 45
+
+# timing repair
+# The SRAM inputs need about 50 ps of hold at every corner. Margins are in ps.
+set setup_margin 10
+set hold_margin 5
+set slvt_limit 0.25
+
+# global route
+# Cut capacity on the lower layers, where the cell pins crowd the tracks.
+set route_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.20}
+
+# GDS
+# The kit's cell layouts, one file a threshold. The SRAM models have no
+# layout, so their cells stay empty in the GDS.
+set cell_gds [lmap vt $vt_flavours { string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
+set layer_tech $platform_dir/KLayout/asap7.lyt
+set empty_cells {fake.*}
