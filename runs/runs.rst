@@ -90,6 +90,16 @@ DRC counts do not exist. Area is the placed standard-cell count.
      - not routed
      - not routed
      - 20,097 (13,518 after synthesis)
+   * - :doc:`005 <005_lane_routed>`
+     - ``d82083f``
+     - lane
+     - sign-off
+     - +34.0 (SS)
+     - 0
+     - +8.8 (FF)
+     - 2 edges over reduced capacity, free real tracks
+     - 0
+     - 17,927 (16,150 in sign-off's count)
 
 Run 004 changed only the top's grid; its figures are static drop estimates and
 stand in the record. The lane's figures in the CI of ``e16055e`` equal those
