@@ -100,6 +100,16 @@ DRC counts do not exist. Area is the placed standard-cell count.
      - 2 edges over reduced capacity, free real tracks
      - 0
      - 17,927 (16,150 in sign-off's count)
+   * - :doc:`006 <006_lane_signoff>`
+     - ``0190944``
+     - lane
+     - SIGNOFF PASS
+     - +34.0 (SS)
+     - 0
+     - +8.8 (FF)
+     - as run 005
+     - 0
+     - 16,181 after synthesis
 
 Run 004 changed only the top's grid; its figures are static drop estimates and
 stand in the record. The lane's figures in the CI of ``e16055e`` equal those
