@@ -48,3 +48,9 @@ paths through them is an estimate, as the run's own note says.
 The figures are those of ``runs/signoff.csv``: setup +34.0 ps at SS, hold
 +8.8 ps at FF, 19.2 mW, 78,494 um of wire, 16,181 cells after synthesis. The
 top is not routed, so the design as a whole is not signed off.
+
+A later trial sign-off of the top, on a GDS that merges the lanes, found 207
+M4.W.3 and 14 M4.S.2 markers on the lane's own M4 to M5 supply vias
+(``via4_5_216_96``), inside the lane. The lane's DRC check reads a sample of
+its windows and did not reach them. The lane's grid vias must be fixed and its
+DRC run again before this pass can be relied on.
