@@ -29,6 +29,58 @@ add_pdn_connect -grid macros -layers [list $macro_supply_layer [lindex $straps 0
 
 pdngen
 
+# Macro supply vias
+# The macros' M4 supply pins are 96 nm tall, and the via that pdngen fits
+# into a pin and a strap takes the pin's height. The macros have no layout,
+# so the via's own M4 stands alone in the GDS, and an M4 shape 96 nm tall
+# breaks the deck's rule against even multiples of M4's minimum width. Each
+# such via is cut down to one row of cuts in an M4 shape of three minimum
+# widths, which stays inside the pin.
+set tech [[ord::get_db] getTech]
+set m4 [$tech findLayer M4]
+set m4_width [$m4 getWidth]
+foreach via [[ord::get_db_block] getVias] {
+  if {![$via hasParams]} continue
+  set params [$via getViaParams]
+  if {[$params getBottomLayer] ne $m4} continue
+  set height [expr {[$params getYCutSize] * [$params getNumCutRows] \
+    + [$params getYCutSpacing] * ([$params getNumCutRows] - 1) + 2 * [$params getYBottomEnclosure]}]
+  if {$height % (2 * $m4_width) != 0} continue
+  $params setNumCutRows 1
+  $params setYBottomEnclosure [expr {(3 * $m4_width - [$params getYCutSize]) / 2}]
+  $via setViaParams $params
+  puts "pdn: [$via getName] cut to one row, M4 [expr {3 * $m4_width}] tall"
+}
+
+# The signal wires that reach a macro's pins end 24 nm outside its edge,
+# on the same tracks as the supply pins. A supply via at the end of a pin
+# then stands nearer to them in the GDS than the deck's 40 nm end-to-end
+# spacing, so vias that close to a macro's edge are removed. Every pin
+# keeps its other strap crossings.
+set block [ord::get_db_block]
+set edge_clearance [expr {$m4_width + 40}]
+set macro_boxes [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  $inst getBBox
+}]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+      if {[[[$box getBlockVia] getViaParams] getBottomLayer] ne $m4} continue
+      foreach macro $macro_boxes {
+        if {[$box xMin] < [$macro xMin] || [$box xMax] > [$macro xMax] \
+          || [$box yMin] < [$macro yMin] || [$box yMax] > [$macro yMax]} continue
+        if {min([$box xMin] - [$macro xMin], [$macro xMax] - [$box xMax]) < $edge_clearance} {
+          puts "pdn: $net via at [$box xMin] [$box yMin] removed beside a macro edge"
+          odb::dbSBox_destroy $box
+        }
+        break
+      }
+    }
+  }
+}
+
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
 }

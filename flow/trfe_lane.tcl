@@ -86,8 +86,10 @@ set clock_max_slew 45
 
 # timing repair
 # The SRAM inputs need about 50 ps of hold at every corner. Margins are in ps.
+# Hold inside the lane reads some ps worse in flat timing than in the lane
+# alone, so the lane keeps 12 ps.
 set setup_margin 10
-set hold_margin 5
+set hold_margin 12
 set slvt_limit 0.25
 
 # global route
