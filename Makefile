@@ -193,13 +193,16 @@ picture-top: $(TOP)/place.png
 check-top: $(STAMPS)/trfe.check.passed
 top: views-lane place-top picture-top
 
+# Top clock tree, routing, GDS and sign-off run
+include tools/top_route.mk
+
 # Early sign-off runs
 # Constraints and taps of each level on its placed DEF. Each run empties
 # its own folder, and a failed run fails make.
-# $(call early,NAME,DEF)
+# $(call early,NAME,DEF,SETTINGS)
 define early
 	mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --early $(2) --out $(BUILD)/signoff/$(1).early \
+	$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --early $(2) $(3) --out $(BUILD)/signoff/$(1).early \
 	  2>&1 | tee $(BUILD)/signoff/$(1).early.log; test $${PIPESTATUS[0]} -eq 0
 endef
 SIGNOFF_VERSION = $(eval SIGNOFF_VERSION := $$(shell $(SIGNOFF) --version))$(SIGNOFF_VERSION)
@@ -216,7 +219,7 @@ $(STAMPS)/trfe.early: $(TOP)/place.def signoff/trfe.toml signoff/trfe.limits.tom
   $(LANE_LEF) $(LANE_LIBS) FORCE
 	$(call stamp,$(SIGNOFF_VERSION))
 $(STAMPS)/trfe.early.passed: $(STAMPS)/trfe.early
-	$(call early,trfe,$(TOP)/place.def)
+	$(call early,trfe,$(TOP)/place.def,-D lane_views=$(VIEWS))
 	touch $@
 
 early-lane: $(STAMPS)/trfe_lane.early.passed

@@ -92,7 +92,7 @@ dict for {name place} $lane_places {
 set band_bottom 0
 set band_top $die_height
 foreach row {north south} {
-  set x [expr {$die_width - 3 * $lane_width - 2 * [dbu $channel_limit]}]
+  set x [expr {$die_width - [dbu $east_margin] - 3 * $lane_width - 2 * [dbu $channel_limit]}]
   foreach index {0 1 2} {
     set name [dict get $slots [list $row $index]]
     set orient [lindex [dict get $lane_places $name] 2]

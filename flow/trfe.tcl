@@ -8,6 +8,10 @@
 set die_aspect 1.5
 set channel_limit 12.0
 set lane_master trfe_lane
+# The ring and loop wires reach the east lanes' own pins from outside as
+# well, so the lanes stop this far short of the east edge. With 48 nm the
+# router left 122 markers there.
+set east_margin 4.5
 
 # Lanes by row and column from the west. The south row is turned R180, so
 # that every lane's own south edge faces the band and its own east edge
@@ -88,3 +92,60 @@ set place_density 0.60
 # setup slack kept after power recovery, for the clock tree and routing
 set setup_margin 20
 set port_buffer BUFx2_ASAP7_75t_R
+
+# timing modes, each with its constraints; the first is the main one
+set modes {
+  func  constraints/trfe.func.sdc
+  shift constraints/trfe.shift.sdc
+}
+
+# lane views
+# From the clock tree on, each corner is timed with the lane's own view of
+# it, and the lane's abstract and layout go into the top's GDS.
+# The GDS merge reads a relative LEF path from the DEF's folder and, not
+# finding it, places the turned lanes by a dummy macro, so every path here
+# is made whole.
+if {[info exists ::env(LANE_VIEWS)]} {
+  set lane_views [file normalize $::env(LANE_VIEWS)]
+  lappend slow_libs $lane_views/trfe_lane_SS.lib
+  lappend fast_libs $lane_views/trfe_lane_FF.lib
+  lappend macro_lefs $lane_views/trfe_lane.lef
+}
+
+# clock tree
+# The trunks run on M6 and M7 over the lanes, so the tree is planned with
+# M6's values.
+set clock_wire_layer M6
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 35
+set clock_max_slew 45
+# The six lane pins share one branch, and every ring link and lane input
+# crosses between two of them.
+set lane_max_skew 5
+# The lane pins must be clocked earlier than the top's registers by the
+# lanes' insertion delay, so a chain of stages delays the register tree.
+# The cells that the stages may take, and the offset in ps that the balance
+# may leave.
+set clock_delay_cells {BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+set lane_balance_tolerance 5.0
+
+# timing repair, margins in ps
+# The margin on the routed wires is half that of placement, which leaves
+# the wires to come to the detailed route alone.
+set route_setup_margin 10
+set hold_margin 5
+set slvt_limit 0.25
+
+# global route
+# Cut capacity on the lower layers, where the cell pins crowd the tracks.
+# M6 and M7 keep theirs for the runs over the lanes.
+set route_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.20}
+
+# GDS
+# The kit's cell layouts, one file a threshold, and the routed lane's own.
+set cell_gds [lmap vt $vt_flavours { string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
+if {[info exists ::env(LANE_GDS)]} {
+  lappend cell_gds [file normalize $::env(LANE_GDS)]
+}
+set layer_tech $platform_dir/KLayout/asap7.lyt
+set empty_cells {fake.*}
