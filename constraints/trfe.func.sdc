@@ -18,9 +18,10 @@ source constraints/trfe.crossings.sdc
 # Each reset pin is asynchronous to its clock. rst_n reaches only the first
 # stage of its synchronizer outside test mode; presetn also masks the bus
 # outputs and blocks new transfers straight from the pin. Both are bounded
-# to one period of their domain and get no hold check.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$bus 0 [get_ports presetn]
+# to one period of their domain and get no hold check. The delays refer to
+# the ideal clock edge, since the bounds ignore the clock tree's latency.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports presetn]
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -12,6 +12,15 @@ module reset_sync (
     stage <= {stage[0], rst_n_in};
   end
 
-  assign rst_n_out = test_mode ? rst_n_in : stage[1];
+  // Test-mode bypass
+  // The two terms are kept apart. As one multiplexer, synthesis added a
+  // consensus term that reads the pin with test_mode low, so the raw reset
+  // reached the core's registers in the functional mode.
+  (* keep *) logic from_pin;
+  (* keep *) logic from_stage;
+
+  assign from_pin = test_mode & rst_n_in;
+  assign from_stage = ~test_mode & stage[1];
+  assign rst_n_out = from_pin | from_stage;
 
 endmodule
