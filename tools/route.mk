@@ -64,12 +64,7 @@ ROUTED_VIEW_INPUTS := $(LANE)/final.odb flow/views.tcl flow/asap7.tcl flow/trfe_
 ROUTED_LANE_LIBS := $(ROUTED_VIEWS)/trfe_lane_SS.lib $(ROUTED_VIEWS)/trfe_lane_TT.lib $(ROUTED_VIEWS)/trfe_lane_FF.lib
 
 # $(call routed_views,CORNER)
-define routed_views
-	mkdir -p $(ROUTED_VIEWS)
-	env CORNER=$(1) SOURCE=$(LANE)/final.odb SDC=$(LANE_SDC) VIEWS=$(ROUTED_VIEWS) THREADS=$(THREADS) \
-	  $(PNR) -exit flow/views.tcl > $(ROUTED_VIEWS)/views_$(1).log 2>&1 \
-	  || { tail -20 $(ROUTED_VIEWS)/views_$(1).log; exit 1; }
-endef
+routed_views = $(call lane_views,$(1),$(LANE)/final.odb,$(LANE_SDC),$(ROUTED_VIEWS),extracted)
 
 $(STAMPS)/trfe_lane_routed_views.SS: $(ROUTED_VIEW_INPUTS) FORCE
 	$(call stamp,$(PNR_VERSION))

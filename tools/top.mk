@@ -1,12 +1,13 @@
 # Tool recipes of the top level: the lane's views and the top's synthesis
 
-# The lane's abstract and timing view of one corner, one session each.
-# $(call abstract,CORNER,SOURCE,SDC,VIEWS)
-define abstract
+# The lane's abstract and timing view of one corner, one session each, from
+# the placed lane (WIRES estimated) or the routed one (extracted).
+# $(call lane_views,CORNER,SOURCE,SDC,VIEWS,WIRES)
+define lane_views
 	mkdir -p $(4)
-	env CORNER=$(1) SOURCE=$(2) SDC=$(3) VIEWS=$(4) THREADS=$(THREADS) \
-	  $(PNR) -exit flow/abstract.tcl > $(4)/abstract_$(1).log 2>&1 \
-	  || { tail -20 $(4)/abstract_$(1).log; exit 1; }
+	env CORNER=$(1) SOURCE=$(2) SDC=$(3) VIEWS=$(4) WIRES=$(5) THREADS=$(THREADS) \
+	  $(PNR) -exit flow/views.tcl > $(4)/views_$(1).log 2>&1 \
+	  || { tail -20 $(4)/views_$(1).log; exit 1; }
 endef
 
 # Synthesis of the top, with the lanes as black boxes bound to their slow view.
