@@ -109,7 +109,7 @@ include tools/route.mk
 # session also writes the lane's power for the top's drop estimate.
 
 VIEWS := $(BUILD)/trfe_lane_views
-VIEW_INPUTS := $(LANE)/place.odb flow/abstract.tcl flow/asap7.tcl flow/trfe_lane.tcl $(call with_sourced,$(LANE_SDC))
+VIEW_INPUTS := $(LANE)/place.odb flow/views.tcl flow/asap7.tcl flow/trfe_lane.tcl $(call with_sourced,$(LANE_SDC))
 LANE_LEF := $(VIEWS)/trfe_lane.lef
 LANE_LIBS := $(VIEWS)/trfe_lane_SS.lib $(VIEWS)/trfe_lane_TT.lib $(VIEWS)/trfe_lane_FF.lib
 LANE_POWER := $(VIEWS)/trfe_lane_power.txt
@@ -117,17 +117,17 @@ LANE_POWER := $(VIEWS)/trfe_lane_power.txt
 $(STAMPS)/trfe_lane_views.SS: $(VIEW_INPUTS) FORCE
 	$(call stamp,$(PNR_VERSION))
 $(VIEWS)/trfe_lane_SS.lib $(LANE_LEF) $(LANE_POWER) &: $(STAMPS)/trfe_lane_views.SS
-	$(call abstract,SS,$(LANE)/place.odb,$(LANE_SDC),$(VIEWS))
+	$(call lane_views,SS,$(LANE)/place.odb,$(LANE_SDC),$(VIEWS),estimated)
 
 $(STAMPS)/trfe_lane_views.TT: $(VIEW_INPUTS) FORCE
 	$(call stamp,$(PNR_VERSION))
 $(VIEWS)/trfe_lane_TT.lib: $(STAMPS)/trfe_lane_views.TT
-	$(call abstract,TT,$(LANE)/place.odb,$(LANE_SDC),$(VIEWS))
+	$(call lane_views,TT,$(LANE)/place.odb,$(LANE_SDC),$(VIEWS),estimated)
 
 $(STAMPS)/trfe_lane_views.FF: $(VIEW_INPUTS) FORCE
 	$(call stamp,$(PNR_VERSION))
 $(VIEWS)/trfe_lane_FF.lib: $(STAMPS)/trfe_lane_views.FF
-	$(call abstract,FF,$(LANE)/place.odb,$(LANE_SDC),$(VIEWS))
+	$(call lane_views,FF,$(LANE)/place.odb,$(LANE_SDC),$(VIEWS),estimated)
 
 views-lane: $(LANE_LEF) $(LANE_LIBS) $(LANE_POWER)
 

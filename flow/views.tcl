@@ -1,4 +1,5 @@
-# routed lane views for the top: abstract and the timing view of one corner
+# lane views for the top: abstract and the timing view of one corner, from
+# the placed or the routed lane
 
 source flow/asap7.tcl
 set corner $::env(CORNER)
@@ -38,12 +39,20 @@ set channel [open $sdc w]
 copy_constraints $::env(SDC) $channel
 close $channel
 
-# The budgets count from the tree's mean arrival, and the wires are
-# extracted.
-set ::clock_tree_built 1
+# The placed lane's wires are estimated and its clock is ideal. In the
+# routed lane the budgets count from the tree's mean arrival, and the wires
+# are extracted.
+set wires $::env(WIRES)
+if {$wires eq "extracted"} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc
 source $rc_script
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+switch $wires {
+  estimated { estimate_parasitics -placement }
+  extracted { extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing }
+  default { error "views: wires $wires, expected estimated or extracted" }
+}
 puts [format "views: %s setup %.1f ps, hold %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
 report_clock_latency -digits 1
 
