@@ -196,6 +196,11 @@ top: views-lane place-top picture-top
 # Top clock tree, routing, GDS and sign-off run
 include tools/top_route.mk
 
+# Scan shift through every chain of the routed netlists, flat timing across
+# the levels and the targets that the sign-off command does not measure
+include tools/scan.mk
+include tools/flat.mk
+
 # Early sign-off runs
 # Constraints and taps of each level on its placed DEF. Each run empties
 # its own folder, and a failed run fails make.
@@ -291,6 +296,24 @@ macro-bench:
 	  > $(BUILD)/macro_bench.log 2>&1 || { tail -20 $(BUILD)/macro_bench.log; exit 1; }
 	$(MACRO_BENCH)/Vmacro_model_tb | tee -a $(BUILD)/macro_bench.log | grep -E '^BENCH (PASS|FAIL)' | tail -1 | grep -qx 'BENCH PASS' \
 	  || { tail -20 $(BUILD)/macro_bench.log; exit 1; }
+
+# Sign-off
+# Both levels from the RTL to GDS, the whole sign-off run of each, then the
+# project's own checks. Every step runs even when one before it fails, and
+# the failed steps are listed at the end.
+SIGNOFF_STEPS := lane-layout signoff-lane top-layout signoff-top scan-sim-lane scan-sim-top flat-timing \
+  targets-lane targets-top reset-x
+.PHONY: signoff lane-layout top-layout
+lane-layout: gds-lane routed-views-lane pictures-lane
+top-layout: gds-top balance-top pictures-top
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 # The flow, both levels' function checks and the model's tests side by side
 # from a clean build.
