@@ -5,7 +5,8 @@ The plan was reviewed before any design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. Each
 finding below was shown with a failing case, and the specification
 (:doc:`plan`) carries the fix. Rows P1 to P4 were found while the
-specification's stage timing was written, and had the same treatment. The last
+specification's stage timing was written, and had the same treatment. Rows R17
+and R18 came from a later review of the plan. The last
 column names the test or run that covers the row, and says where it has not
 run yet.
 
@@ -142,6 +143,32 @@ run yet.
      - ``clk``, ``scan_en``, ``test_mode`` and the scan ports are not
        registered.
      - scan shift simulation through every chain (not run yet)
+   * - R17
+     - The drop adapts ``a`` in ``x + a*x^2 - c`` by sign-sign LMS, and
+       ``x^2`` is never negative, so every term carries the error's sign
+       alone. A residual offset of one LSB in ``c`` with a symmetric head
+       drives ``a`` to about 0.008 in the model. A threshold at the mean of
+       ``x^2`` does no better, because only 37% of the samples lie above it,
+       and ``a`` runs away.
+     - serious
+     - Each lane's term is the error sign times ``sign(x^2 - θ)``, with
+       ``θ`` per reader in ``ASYM_THRESH`` at the median of ``x^2`` (81 for
+       our channel).
+     - model test ``Asymmetry``; testbench case of the drop (the drop is not
+       built yet)
+   * - R18
+     - The top's drop check is allowed 2% and feeds all six lanes through M6
+       and M7, but a lane's timing view carries no power. Loaded with its
+       own 14,000 cells alone, the top leaves out the lanes' logic and all
+       18 SRAMs (30 mW at the specification's figures), so both levels can
+       pass while the real total exceeds 3%.
+     - serious
+     - The top's drop analysis counts each lane with the power of the lane's
+       own whole sign-off run, SRAMs at 1.5 and 2 mW included, and the top
+       run fails while the lane has no passing run on the same GDS. The
+       target check adds the lane's drop to the top's against 3%.
+     - whole sign-off run of ``trfe`` (each lane counted at its 19.2 mW);
+       ``make targets-top``
    * - P1
      - With three beats a word, a beat's read meets the write of a later beat
        to the same word in one cycle whatever the write delay, once bubbles
@@ -157,7 +184,8 @@ run yet.
      - serious
      - The read pointer counts issued beats and the read is timed from the
        issue.
-     - bench run ``bubbles`` with adaptation on
+     - bench run ``bubbles``, whose last part adapts with ``MU = 2`` over a
+       beat every second cycle, gaps of 9 to 60 cycles and random gaps
    * - P3
      - Rounds and tap copies timed by a free-running cycle counter depend on
        when an APB write lands in the core, so no model can predict the taps.

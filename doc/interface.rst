@@ -184,6 +184,12 @@ Addresses are byte addresses. Reads of unused bits return 0.
      - ``BANK_LANE``
      - rw
      - [2:0] lane whose banks are read (0)
+   * - 0x030
+     - ``ASYM_THRESH``
+     - rw
+     - final revision only, unmapped in the base: [10:0] threshold ``θ`` of
+       the asymmetry update for reader A (81), [26:16] for reader B (81),
+       unsigned, in units of ``x^2``
    * - 0x040 + 4i
      - ``TAP_A[i]``
      - rw
@@ -221,6 +227,9 @@ Where requests meet
    * - a change of the master taps during a sweep
      - a new sweep follows the current one, so the lanes end with the last
        values
+   * - bank read and accumulator read of one lane in one cycle
+     - separate return ports (``ib_rdata``, ``acc_a_data`` and
+       ``acc_b_data``), so the order is free
    * - history RAM read and write in one cycle, same word
      - different slots; the read slot is unchanged by the masked write, so
        the order is free

@@ -202,6 +202,41 @@ reader A taps 0 to ``T-1``, then reader B. A change during a sweep starts a new
 sweep right after the current one's last copy. Each copy carries the master
 value of its own cycle. Between sweeps ``eqw_en`` is low.
 
+Asymmetry correction (final revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final revision corrects the head's asymmetry ahead of the equalizers.
+Each raw sample ``x`` of a reader becomes ``x + a*x^2 - c``, where the
+residual offset ``c`` is programmed and the gain ``a`` is adapted at the top
+by sign-sign LMS. The base revision has the lane pins for it (``asym_*``)
+tied off, and its register reads as unmapped.
+
+Because ``x^2`` is never negative, an update on the sign of ``x^2`` alone
+takes the sign of the error in every term, as an offset update would. A
+residual offset of one LSB in ``c`` then drives ``a`` to about 0.008 in the
+model, where ``a*x^2`` takes up the offset, although the head is symmetric.
+We therefore compare ``x^2`` with a threshold ``θ``. For each
+issued beat and reader, every lane forms
+
+``term = s * sign(x^2 - θ)``
+
+where ``s`` is +1 when the error sign bit is 1 (``z`` below its ideal value)
+and -1 otherwise, and ``x`` is the raw sample, before correction, that the
+adaptation pairs with that error for tap ``MAIN_TAP`` (for the reset value
+of ``MAIN_TAP`` where it is ``T`` or more). The term is 0 where
+the position holds no bit instant or ``x^2`` equals ``θ``. The top sums the
+six lanes' terms, and ``a`` moves up by the sum times its step. The formats
+of ``a`` and ``c``, the step and the stage timing are given with the drop's
+RTL.
+
+``θ`` is set per reader in ``ASYM_THRESH`` (:doc:`interface`) and must be the
+median of ``x^2`` over the zone, so that ``sign(x^2 - θ)`` is +1 and -1
+equally often. A constant error sign then gives terms that cancel, and an
+offset leaves ``a`` alone. The mean of ``x^2`` is not good enough. With our
+channel the median is 81 and the mean 127, so at the mean 63% of the terms
+have one sign, and a one-LSB offset makes ``a`` run away (past 0.08 within
+300,000 samples). The reset value is the model channel's median.
+
 Timing of the data path
 -----------------------
 

@@ -190,22 +190,30 @@ in every record. The model time is for one case on one core.
        last 3,500 records; integrators and taps read at the end
      - P3
    * - ``bubbles``
-     - 1,616
+     - 3,417
      - 0.5 s
      - single bubbles after every beat position modulo six, runs of 2 to 40
        bubbles, random bubbles, a burst end followed by APB traffic and a new
-       burst; adaptation on, taps read at the end
+       burst; adaptation on, taps read at the end. Then adaptation with
+       ``MU = 2`` at 2.2 samples a bit, so that any wrongly paired term
+       moves a tap, over 160 beats each one cycle apart, bursts of 1 to 7
+       beats after gaps of 9 to 60 cycles (against the 13 cycles in which
+       error signs return) and 40 random bursts and gaps; every tap read at
+       the end
      - R5, P1, P2
    * - ``extremes``
-     - 1,892
-     - 0.6 s
+     - 2,256
+     - 0.5 s
      - reader A at 1.8 and reader B at 2.4 samples a bit with a 0.25% step;
        frequency steps of 1.2% that drive the period to 1.5 and 2.7 samples
-       a bit; nominal periods beyond both limits
+       a bit; nominal periods beyond both limits; last, ``KI = 0`` with a
+       single main tap and a repeated ramp, rising slowly on reader A and
+       falling slowly on reader B, which winds the integrators up to their
+       upper and lower limits (both read back)
      - R15
    * - ``lms``
-     - 7,616
-     - 1.5 s
+     - 12,236
+     - 1.8 s
      - taps detuned by up to 30 in alternate directions (reader B also by a
        gain of 0.8), converging for 2,400 beats with the main tap held; then
        ``MAIN_TAP`` 0, ``T - 1`` and 15, one reader enabled at a time, and
@@ -214,7 +222,12 @@ in every record. The model time is for one case on one core.
        taps do not settle at this gain); last, with both readers stopped so
        that every sum is zero, one round for each ``MAIN_TAP`` from 0 to 15,
        over written taps and then over their complements, which must leave
-       every tap as written; every tap read after each part
+       every tap as written; every tap read after each part. Last, constant
+       samples at exactly 2.0 samples a bit with no round for 4,300 issues,
+       which takes the accumulators past both 18-bit limits (reader A up,
+       reader B down), then a round with ``MU = 10``, whose steps show the
+       limit (383 and -384, against 390 and -404 unlimited), and one with
+       ``MU = 0``, which clamps every step and every tap
      - R1, P1, P3
    * - ``reset_core``
      - 2,328
@@ -230,11 +243,13 @@ in every record. The model time is for one case on one core.
        pair with beats never written, have instants in every position
      - R6, R7, P4
    * - ``bank``
-     - 1,356
-     - 0.4 s
+     - 3,820
+     - 0.8 s
      - bank writes and reads while running (errors, outputs unchanged), reads
        from every lane and ``BANK_LANE`` 6 and 7 while stopped, a new bank
-       loaded into one reader while the other runs
+       loaded into one reader while the other runs; last, 2,400 beats of
+       reader A adapting with ``MU = 2`` while reader B is stopped and the
+       testbench uses B's bank, with every tap read at the end
      - R2
    * - ``registers``
      - 828
@@ -272,9 +287,12 @@ background.
      - Checks
    * - ``bank``
      - accesses to a running reader's bank during traffic, which must fail
-       and leave the bank alone; every word read back from lanes 0 and 5 and
-       a spread of the others; one reader running while the other's bank is
-       written; ``BANK_LANE`` 6 and 7; the held half
+       and leave the bank alone; with one reader running, and adapting, the
+       stopped reader's words rewritten and read back from changing lanes
+       during traffic and then restored, while the running reader's bank
+       refuses; every word read back from lanes 0 and 5 and a spread of the
+       others; one reader running while the other's bank is written;
+       ``BANK_LANE`` 6 and 7; the held half
    * - ``registers``
      - reset values, every writable bit, no aliasing, read-only and unmapped
        addresses, address bits 1:0 ignored, and a core reset that restores
@@ -314,11 +332,12 @@ deliberately broken input.
      - Check
      - Review row
    * - ``Pairing``
-     - at 8, 12 and 14 taps, with bubbles and instants in every lane, every
-       lane's accumulators equal the gradient summed straight from the sample
-       stream (the error at the instant in interval ``n`` times
-       ``x[n - i]``), and rounds lose or repeat no term
-     - R1
+     - at 8, 12 and 14 taps, with random bubbles and instants in every
+       lane, and at 12 taps with a beat every second cycle and gaps of 13 to
+       60 cycles, every lane's accumulators equal the gradient summed
+       straight from the sample stream (the error at the instant in interval
+       ``n`` times ``x[n - i]``), and rounds lose or repeat no term
+     - R1, P2
    * - ``Elaboration``
      - the model builds at 8, 12 and 14 taps with ingress and read-back depths
        of 2, 2 and 3 beats, and ``y`` of every lane matches the equalizer
@@ -344,6 +363,15 @@ deliberately broken input.
        the constraint the offset drifts steadily to 0.46 samples and the
        largest tap moves
      - R3
+   * - ``Asymmetry``
+     - the final revision's sign-sign update of ``a`` with the rule of
+       :doc:`plan`, in a behavioural loop over 300,000 channel samples:
+       the median of ``x^2`` is the reset value of ``θ``; with ``c`` one LSB
+       off either way and a symmetric head ``a`` stays within 0.001; with an
+       asymmetry of 0.01 and exact ``c`` it converges to 0.01 within 0.002;
+       with no threshold, or ``θ`` at the mean of ``x^2``, the offset drives
+       ``a`` beyond 0.005 and 0.05
+     - R17
 
 The constraint bounds the drift that noise and frequency offsets cause with
 the loop settings above. It does not hold the delay against a lasting phase
@@ -352,14 +380,167 @@ integrator weakened to ``KI = 12``, moves the main lobe two taps early within
 about 20,000 beats even with the main tap held, because the other taps build
 a new lobe beside it.
 
+Final revision
+--------------
+
+The asymmetry correction of the final revision is not built yet, so its
+cases have not run. They are written into the testbench and the model with
+the drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Check
+     - Review row
+   * - ``asymmetry``
+     - a symmetric head with ``c`` one LSB above the channel's offset on
+       reader A and one LSB below on reader B, where the model's ``a`` must
+       stay within a few steps of zero; then an asymmetry of 0.01 with exact
+       ``c`` on both readers, where it must converge to 0.01. The outputs
+       are compared with the model bit for bit throughout
+     - R17
+   * - ``registers``
+     - ``ASYM_THRESH`` at its reset value 81 in both fields, every writable
+       bit, and unmapped in the base revision
+     -
+
+Scan shift
+----------
+
+The sign-off command does not trace scan chains, so ``make scan-sim-lane``
+and ``make scan-sim-top`` shift through every chain of the routed netlists.
+
+``scripts/scan_chains.py`` first traces each chain back from its
+``scan_out`` bit to its ``scan_in`` bit. A chain may pass only through scan
+flops, buffers and inverters, and at the top through the lanes' own chains.
+Every flop of the synthesized netlist must lie on exactly one chain of the
+routed netlist, and every lane chain on exactly one chain of the top. The
+kit's scan flop has only ``QN``, so each flop inverts, and a chain inverts
+when it holds an odd number of flops and inverters. The script also writes
+models of the kit's cells from their Liberty functions. The clock gate and
+the SRAMs use the models in ``rtl/macro_models``.
+
+The testbench runs in four states from an unknown start, with ``test_mode``
+and ``scan_en`` high and both resets inactive, so that test mode alone must
+open the clock gates. The functional inputs float, and ``pclk`` runs with
+``clk``. All chains shift together for the longest chain plus 128 cycles.
+Each chain gets a walking one, an alternating run and pseudo-random bits of
+its own. After every edge, once a chain's length has been shifted in,
+``scan_out`` must equal the bit that went in exactly that many edges before,
+inverted where the chain inverts. An unknown value never matches, and a
+flop clocked by an unknown edge becomes unknown, so a clock gate that test
+mode leaves shut fails too. At the top all six lanes run the lane's routed
+netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops in each
+     - Inverting
+   * - lane
+     - 0 and 1
+     - 1040
+     - no
+   * - top
+     - 0 to 11, one lane chain each
+     - 1040
+     - no
+   * - top
+     - 12 and 14
+     - 781
+     - yes
+   * - top
+     - 13
+     - 782
+     - no
+   * - top
+     - 15, on ``pclk``
+     - 80
+     - no
+
+No chain passes between the top's own flops and a lane, and none crosses
+clocks, so no lockup latch is needed. The check was seen to fail on these
+netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change to the netlist
+     - Result
+   * - one scan input moved so that the chain skips a flop
+     - the flop is reported on no chain, and the testbench alone finds 57
+       of 129 bits wrong
+   * - one flop removed and the chain closed over it
+     - the flop is reported missing against synthesis, and the testbench
+       alone finds 57 of 129 bits wrong
+   * - one scan input left open
+     - the chain is reported broken, and the testbench alone finds all 129
+       bits unknown
+   * - one clock gate's test enable left open
+     - the trace passes, and the testbench finds every bit of both lane
+       chains unknown
+   * - a lane's two scan inputs swapped at the top
+     - chain 6 is reported to start at ``scan_in[7]``, and the testbench
+       alone finds chains 6 and 7 wrong
+
+The simulation has no delays, so hold on the chains is left to the timing
+sign-off in shift mode. Each run takes under 20 seconds.
+
+Coverage
+--------
+
+The sign-off coverage check runs the eight testbench runs on the RTL and
+needs 90% of the lines and of the branches at each level. The lane level
+counts the lane's RTL, with the lane in ``dut.u_lane0`` of the same
+testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+   * - top, before the cases above were extended
+     - 98.1% (912 of 930)
+     - 96.5% (305 of 316)
+   * - lane, before
+     - 99.4% (344 of 346)
+     - 97.5% (119 of 122)
+   * - top, now
+     - 99.7% (927 of 930)
+     - 99.4% (314 of 316)
+   * - lane, now
+     - 99.7% (345 of 346)
+     - 99.2% (121 of 122)
+
+What stays uncovered, no input reaches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Level
+     - Reason
+   * - ``lane_lms.sv``, ``default`` arm of the read slot
+     - both
+     - the slot counters count 0 to 2 and wrap, so slot 3 never occurs
+   * - ``loop_nco.sv``, first instant at or past the beat end
+     - top
+     - ``tau`` is always below the period it was left by, and the period is
+       at most 22,118, so ``tau + P`` stays below 44,236, short of the beat
+       end at 49,152
+
 Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in
 control logic at each level, and the eight runs must catch 26 and 14 of them.
 At the lane level the same testbench runs with the mutant in all six lanes.
-The last runs (``signoff run signoff/trfe.toml --only mutants`` and the same
-for ``trfe_lane.toml``) gave:
+The last runs (``signoff run signoff/trfe.toml --only bench,mutants`` and the
+same for ``trfe_lane.toml``), with the cases as described above, gave:
 
 .. list-table::
    :header-rows: 1
@@ -394,11 +575,15 @@ No test at the ports can catch the survivors, for these reasons:
      - The beat end, 49,152, has its low 14 bits clear, so the compare
        depends on bits 16:14 alone.
    * - top
-     - ``trfe_regs.sv``, ``bank_lane == 3`` stuck at 1
-     - Reads from lanes 0 to 2 return lane 3's word, but every bank write
-       reaches all six lanes in the same cycle and nothing else writes the
-       banks, so the lanes always hold the same words. The power-on
-       contents are not specified (all ones in the sign-off runs).
+     - ``lane_ring.sv``, ``ring_valid`` of ``u_lane2`` taking ``y_valid``
+       in reset
+     - The reset lasts at least two cycles and clears the window either
+       way. An earlier run proved this mutant equivalent and drew
+       ``trfe_regs.sv``, ``bank_lane == 3`` stuck at 1, in its place. That
+       one also survives, because every bank write reaches all six lanes in
+       the same cycle, so a read from lane 3 returns the same word. In the
+       last run the proof did not finish within its time on a loaded
+       machine.
    * - top
      - ``lane_lms.sv``, term valids of ``u_lane2`` and ``u_lane4``
      - Both mutants sit in the branch of another lane number, which a lane

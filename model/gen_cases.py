@@ -168,6 +168,20 @@ class Case:
             handle.write("\n".join(self.seq) + "\n")
 
 
+class Repeating:
+    """Both readers' samples from short patterns repeated without end."""
+
+    def __init__(self, pattern_a, pattern_b):
+        self.patterns = (list(pattern_a), list(pattern_b))
+        self.beat = 0
+
+    def next(self):
+        first = LANES * self.beat
+        self.beat += 1
+        return [pack_samples([pattern[(first + s) % len(pattern)] for s in range(LANES)])
+                for pattern in self.patterns]
+
+
 def main_tap(taps):
     return 5 if taps >= 12 else taps // 2
 
@@ -244,6 +258,30 @@ def case_bubbles(taps, trace):
     case.traffic(pattern, stream)
     case.traffic([1] * 5 + [0, 1] * 20, stream)
     case.read_state()
+
+    # Adaptation with irregular adc_valid. The history read must follow the
+    # issues while the error signs return a fixed 13 cycles after theirs, so
+    # a beat every second cycle, gaps longer than that return, and random
+    # gaps each move the pairing in cycles. MU 2 lets a single wrong term in
+    # any accumulator move a tap, and at 2.2 samples a bit every position
+    # returns errors.
+    case.comment("adaptation with a beat every second cycle, long gaps and random gaps")
+    case.write(CTRL, 0)
+    rate = 2.2
+    coarse = Settings(rate, kp=1, ki=7, mu=2, lms_period=32, main_tap=main_tap(taps))
+    fit = channel_taps(rate, taps)
+    case.configure([coarse, coarse], [fit, fit], RUN_A | RUN_B | LMS_EN_A | LMS_EN_B)
+    stream = Stream(Reader(203, rate, phase=0.1, offset=2e-4, delay=main_tap(taps)),
+                    Reader(204, rate, phase=-0.2, offset=-1e-4, delay=main_tap(taps)), 900)
+    pattern = [1] * 40 + [1, 0] * 160
+    for gap in (9, 13, 14, 15, 20, 31, 47, 60):
+        for burst in (1, 2, 3, 7):
+            pattern += [1] * burst + [0] * gap
+    for _ in range(40):
+        pattern += [1] * int(case.rng.integers(1, 5)) + [0] * int(case.rng.integers(1, 18))
+    case.traffic(pattern, stream)
+    case.read_taps(0)
+    case.read_taps(1)
     return case
 
 
@@ -287,6 +325,20 @@ def case_extremes(taps, trace):
     stream = Stream(Reader(305, 1.5, phase=0.0, delay=main),
                     Reader(306, 2.7, phase=0.0, delay=main), 300)
     case.traffic([1] * 300, stream)
+    case.read(INTEG_A)
+    case.read(INTEG_B)
+
+    # Reader A sees a slow rising ramp that falls at once, and reader B the
+    # same ramp reversed in time. With a plain main tap every cycle pulls the
+    # detector the same way, so with KI 0 the integrator winds up to its
+    # upper limit on reader A and to its lower one on reader B.
+    case.comment("integrator at both limits")
+    case.write(CTRL, 0)
+    wild = Settings(2.0, kp=15, ki=0, mu=8, lms_period=64, main_tap=main)
+    plain = [256 if i == main else 0 for i in range(taps)]
+    case.configure([wild, wild], [plain, plain], RUN_A | RUN_B)
+    ramp = [0, 7, 12, 17, 21, 26, 31]
+    case.traffic([1] * 300, Repeating(ramp, ramp[::-1]))
     case.read(INTEG_A)
     case.read(INTEG_B)
     return case
@@ -354,6 +406,35 @@ def case_lms(taps, trace):
             case.read(TAP_B + 4 * tap, 0x3FF)
         case.read_taps(0)
         case.read_taps(1)
+
+    # Constant samples at exactly 2.0 samples a bit put an instant in
+    # positions 0, 2 and 4 of every beat, each with the same error sign. The
+    # readers start only once the history holds nothing else, so that every
+    # z is equal, the detector gives 0 and the period stays exact.
+    # With no round for 4,300 issues, the accumulators that pair with those
+    # positions pass the 18-bit limit, upward on reader A (z above its ideal
+    # value 256) and downward on reader B (z near -200). The next round, with
+    # MU 10, moves the taps by 383 and -384 where unlimited sums would give
+    # 390 and -404. A round with MU 0 then clamps every step and every tap.
+    case.comment("accumulators at both limits, then rounds with MU 10 and 0")
+    case.write(CTRL, 0)
+    steady = Settings(2.0, kp=15, ki=15, mu=0, lms_period=0xFFFF, main_tap=15)
+    plain_a = [256 if i == main else 0 for i in range(taps)]
+    plain_b = [100 if i == main else 0 for i in range(taps)]
+    case.configure([steady, steady], [plain_a, plain_b], 0)
+    constant = Repeating([31], [-32])
+    case.traffic([1] * 4, constant)
+    case.write(CTRL, RUN_A | RUN_B)
+    case.traffic([1] * 4300, constant)
+    case.write(LMS_CFG, Settings(2.0, mu=10, lms_period=32, main_tap=15).lms_cfg)
+    case.write(CTRL, RUN_A | RUN_B | LMS_EN_A | LMS_EN_B)
+    case.traffic([1] * 20, constant)
+    case.read_taps(0)
+    case.read_taps(1)
+    case.write(LMS_CFG, Settings(2.0, mu=0, lms_period=32, main_tap=15).lms_cfg)
+    case.traffic([1] * 40, constant)
+    case.read_taps(0)
+    case.read_taps(1)
     return case
 
 
@@ -467,6 +548,20 @@ def case_bank(taps, trace):
     case.write(CTRL, RUN_A | RUN_B)
     case.idle()
     case.traffic([1] * 300, stream)
+
+    # Reader A adapts with MU 2, so that one lost or changed accumulator term
+    # moves a tap, while the testbench rewrites and reads reader B's bank and
+    # is refused by reader A's.
+    case.comment("reader A adapting, reader B stopped with its bank in use")
+    case.write(CTRL, 0)
+    rate = 2.2
+    coarse = Settings(rate, kp=1, ki=7, mu=2, lms_period=32, main_tap=main)
+    case.configure([coarse, coarse], [channel_taps(rate, taps), fit], RUN_A | LMS_EN_A)
+    stream = Stream(Reader(603, rate, phase=0.2, offset=2e-4, delay=main), Reader(604, rate, delay=main), 2400)
+    case.traffic([1] * 2400, stream)
+    case.read_taps(0)
+    case.read_taps(1)
+    case.read(BANK_LANE)
     return case
 
 

@@ -7,7 +7,8 @@ import numpy as np
 
 from channel import Reader, Settings, fit_taps, interpolator_bank
 from gen_cases import LMS_EN_A, LMS_EN_B, RUN_A, RUN_B, Case, Stream, main_tap, random_pattern
-from trfe_model import LANES, NCO_FRAC, PERIOD_MAX, PERIOD_MIN, TrfeModel, package_eq_taps
+from trfe_model import (
+    ASYM_THRESHOLD_RESET, LANES, NCO_FRAC, PERIOD_MAX, PERIOD_MIN, TrfeModel, asymmetry_term, package_eq_taps)
 
 
 def start_case(taps, settings, start_taps, ctrl, seed):
@@ -43,7 +44,7 @@ def rms(values):
 class Pairing(unittest.TestCase):
     """Accumulators against the gradient summed straight from the sample stream."""
 
-    def check(self, taps, lms_period):
+    def check(self, taps, lms_period, pattern=None):
         settings = Settings(2.17, kp=1, ki=7, mu=8, lms_period=lms_period, main_tap=main_tap(taps))
         rng = np.random.default_rng(taps)
         start = [int(v) for v in rng.integers(-60, 60, size=taps)]
@@ -56,7 +57,9 @@ class Pairing(unittest.TestCase):
         case.model.round_hook = collect
 
         stream = Stream(Reader(10 + taps, 2.17, phase=0.3), Reader(20 + taps, 2.17, phase=-0.4), 500)
-        case.traffic(random_pattern(case.rng, 600, 0.2), stream)
+        if pattern is None:
+            pattern = random_pattern(case.rng, 600, 0.2)
+        case.traffic(pattern, stream)
         for reader in range(2):
             lanes = {lane for issue in case.issues for lane, _, _ in issue.instants[reader]}
             self.assertEqual(lanes, set(range(LANES)))
@@ -88,6 +91,12 @@ class Pairing(unittest.TestCase):
 
     def test_pairing_14(self):
         self.check(14, 0xFFFF)
+
+    def test_pairing_sparse(self):
+        pattern = [1, 0] * 200
+        for gap in (13, 14, 30, 60):
+            pattern += ([1] + [0] * gap) * 4 + ([1] * 3 + [0] * gap) * 4
+        self.check(12, 0xFFFF, pattern)
 
     def test_rounds_keep_every_term(self):
         for taps in (8, 12, 14):
@@ -227,6 +236,54 @@ class MainTap(unittest.TestCase):
         self.assertGreater(abs(offsets[-1]), 0.3)
         self.assertGreater(abs(offsets[-1]), 2 * max(abs(v) for v in held[0]))
         self.assertNotEqual(set(positions), {main})
+
+
+class Asymmetry(unittest.TestCase):
+    """Sign-sign adaptation of the final revision's gain a on x + a*x^2 - c.
+
+    The loop is behavioural: the error is taken against the noiseless sample,
+    and a is stepped once per 192 samples (one round of 32 beats) by the sum
+    of the terms.
+    """
+
+    samples = 300000
+
+    @classmethod
+    def setUpClass(cls):
+        ideal, _, _ = Reader(91, 2.2, noise=0.0).generate(cls.samples)
+        cls.ideal = ideal.astype(float)
+        cls.noise = np.random.default_rng(92).normal(0.0, 0.8, cls.samples)
+
+    def adapt(self, asymmetry, offset, threshold, block=192, step=2e-6):
+        ideal = self.ideal
+        x = np.clip(np.round(ideal - asymmetry * ideal * ideal + offset + self.noise), -32, 31)
+        a = 0.0
+        history = []
+        for first in range(0, self.samples, block):
+            part = x[first:first + block]
+            below = part + a * part * part < ideal[first:first + block]
+            a += step * int(asymmetry_term(part, below, threshold).sum())
+            history.append(a)
+        return float(np.mean(history[len(history) // 2:]))
+
+    def test_threshold_is_median(self):
+        squares = np.square(self.ideal)
+        self.assertEqual(np.median(squares), ASYM_THRESHOLD_RESET)
+        self.assertGreater(squares.mean(), 1.4 * ASYM_THRESHOLD_RESET)
+
+    def test_offset_leaves_gain(self):
+        for offset in (1, -1):
+            self.assertLess(abs(self.adapt(0.0, offset, ASYM_THRESHOLD_RESET)), 0.001)
+
+    def test_asymmetry_converges(self):
+        self.assertAlmostEqual(self.adapt(0.01, 0, ASYM_THRESHOLD_RESET), 0.01, delta=0.002)
+
+    def test_other_thresholds_take_the_offset(self):
+        # With no threshold every term has the error's sign, so a takes up
+        # the offset as a*x^2. At the mean of x^2, above the median here,
+        # most terms have one sign and a runs away.
+        self.assertGreater(abs(self.adapt(0.0, 1, 0)), 0.005)
+        self.assertGreater(abs(self.adapt(0.0, 1, float(np.mean(np.square(self.ideal))))), 0.05)
 
 
 if __name__ == "__main__":

@@ -12,6 +12,7 @@ BEAT_TIME = LANES << NCO_FRAC
 PERIOD_MIN = 12288
 PERIOD_MAX = 22118
 ACC_BITS = 18
+ASYM_THRESHOLD_RESET = 81
 INTEG_BITS = 24
 PHASES = 32
 READERS = "AB"
@@ -28,6 +29,7 @@ LMS_CFG = 0x01C
 INTEG_A = 0x020
 INTEG_B = 0x024
 BANK_LANE = 0x028
+ASYM_THRESH = 0x030
 TAP_A = 0x040
 TAP_B = 0x080
 BANK = 0x800
@@ -78,6 +80,16 @@ def slice_level(z, t1, t2):
     return -2, -t2
 
 
+def asymmetry_term(x, error_sign, threshold):
+    """Sign-sign term of the final revision's asymmetry gain; +1 raises a.
+
+    error_sign is the slicer's bit (1 when z is below its ideal value) and x
+    the raw sample before the correction.
+    """
+    level = np.sign(np.square(x) - threshold)
+    return np.where(error_sign, level, -level)
+
+
 def bank_halves(coefficients):
     c = [value & 0x3FF for value in coefficients]
     return c[0] | c[1] << 10, c[2] | c[3] << 10
@@ -95,6 +107,7 @@ class Registers:
         self.main_tap = 5
         self.lms_period = 256
         self.bank_lane = 0
+        self.asym_threshold = [ASYM_THRESHOLD_RESET, ASYM_THRESHOLD_RESET]
         self.taps = [[256 if i == 5 else 0 for i in range(taps)] for _ in range(2)]
 
 
@@ -227,6 +240,8 @@ class TrfeModel:
             regs.lms_period = (data >> 8) & 0xFFFF
         elif addr == BANK_LANE:
             regs.bank_lane = data & 7
+        elif addr == ASYM_THRESH and self.revision >= 1:
+            regs.asym_threshold = [data & 0x7FF, (data >> 16) & 0x7FF]
         elif tap is not None:
             reader, index = tap
             regs.taps[reader][index] = to_signed(data, 10)
@@ -271,6 +286,8 @@ class TrfeModel:
             return True, self.integ[(addr - INTEG_A) >> 2] & 0xFFFFFFFF
         if addr == BANK_LANE:
             return True, regs.bank_lane
+        if addr == ASYM_THRESH and self.revision >= 1:
+            return True, regs.asym_threshold[0] | regs.asym_threshold[1] << 16
         if tap is not None:
             return True, regs.taps[tap[0]][tap[1]] & 0x3FF
         if BANK <= addr < BANK + 0x200:

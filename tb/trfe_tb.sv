@@ -687,6 +687,42 @@ module trfe_tb;
         rejected.push_back(32 * reader + phase);
       end
     end
+    if (ctrl_shadow[1:0] == 2'b01 || ctrl_shadow[1:0] == 2'b10) begin
+      stopped_bank_in_traffic(ctrl_shadow[0] ? 1 : 0);
+    end
+  endtask
+
+  // The other reader runs, and may adapt, while the stopped reader's bank is
+  // rewritten and read back from changing lanes. Each word is put back as it
+  // was, so the model's later segments still hold. The lanes return bank
+  // words and accumulator values on separate ports, and these reads land both
+  // in and between rounds.
+  task automatic stopped_bank_in_traffic(int stopped);
+    logic [39:0] word;
+    logic [39:0] other;
+    logic [2:0]  lane_before = bank_lane_shadow;
+    int          running = 1 - stopped;
+    int          phase;
+    int          turn = 0;
+
+    while (playing) begin
+      phase = (7 * turn + 3) % 32;
+      if (bank_known[stopped][phase]) begin
+        word = bank_shadow[stopped][phase];
+        other = bank_word(500 + turn);
+        bank_check(stopped, phase, turn % 6, word);
+        bank_write(stopped, phase, other);
+        bank_check(stopped, phase, (turn + 3) % 6, other);
+        apb_write(bank_address(running, phase, 1), pattern(520 + turn), 1'b1);
+        apb_read(bank_address(running, phase, 0), 32'h0, 32'h0, 1'b1);
+        bank_write(stopped, phase, word);
+        bank_check(stopped, phase, (turn + 5) % 6, word);
+      end
+      turn++;
+    end
+    apb_write(BANK_LANE_ADDR, 32'(lane_before));
+    $display("bank of reader %s: %0d words rewritten and read back while reader %s ran", stopped ? "B" : "A", turn,
+             stopped ? "A" : "B");
   endtask
 
   // An APB reset in mid-traffic interrupts a read and leaves the core running.
