@@ -300,7 +300,8 @@ macro-bench:
 # Sign-off
 # Both levels from the RTL to GDS, the whole sign-off run of each, then the
 # project's own checks. Every step runs even when one before it fails, and
-# the failed steps are listed at the end.
+# the failed steps are listed at the end. SIGNOFF_FLAGS=--record writes the
+# whole runs' figures to runs/signoff.csv.
 SIGNOFF_STEPS := lane-layout signoff-lane top-layout signoff-top scan-sim-lane scan-sim-top flat-timing \
   targets-lane targets-top reset-x
 .PHONY: signoff lane-layout top-layout
