@@ -55,8 +55,10 @@ foreach via [[ord::get_db_block] getVias] {
 # The signal wires that reach a macro's pins end 24 nm outside its edge,
 # on the same tracks as the supply pins. A supply via at the end of a pin
 # then stands nearer to them in the GDS than the deck's 40 nm end-to-end
-# spacing, so vias that close to a macro's edge are removed. Every pin
-# keeps its other strap crossings.
+# spacing. Where a strap covers only the end of a pin, pdngen also takes the
+# kit's fixed via, whose M4 is 96 nm tall and cannot be cut down. Vias that
+# close to a macro's edge are removed, and every pin keeps its other strap
+# crossings.
 set block [ord::get_db_block]
 set edge_clearance [expr {$m4_width + 40}]
 set macro_boxes [lmap inst [$block getInsts] {
@@ -67,7 +69,7 @@ foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
-      if {[[[$box getBlockVia] getViaParams] getBottomLayer] ne $m4} continue
+      if {[[$box getBlockVia] getBottomLayer] ne $m4} continue
       foreach macro $macro_boxes {
         if {[$box xMin] < [$macro xMin] || [$box xMax] > [$macro xMax] \
           || [$box yMin] < [$macro yMin] || [$box yMax] > [$macro yMax]} continue
