@@ -256,10 +256,10 @@ ci-flow:
 	  echo "ci: total $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/ci_times.txt
 
 # Function checks
-# The sign-off command's lock, design, bench and mutant checks at each level,
-# each run in its own folder. The lane is tested where it stands, by the
-# top's bench.
-FUNCTION_CHECKS := lock,design,bench,mutants
+# The sign-off command's lock, design, bench, coverage and mutant checks at
+# each level, each run in its own folder. Coverage runs from the RTL freeze
+# on. The lane is tested where it stands, by the top's bench.
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 FUNCTION_THREADS_trfe_lane ?= 3
 FUNCTION_THREADS_trfe ?= 6
 function-trfe_lane function-trfe: function-%:

@@ -444,8 +444,10 @@ high. ``W = 1.5 H`` then gives ``h - w = (c + 2b - 1.5 b) / 3``, which is
 utilization of its synthesized cells and macros, and its aspect from that
 difference. The die height is rounded to a pair of rows and the width to a
 whole number of sites, the channels take the widest track-aligned value within
-12 um, and the column takes what is left of the width. The figures of the
-current floorplan are in the README.
+12 um, and the column takes what is left of the width. The router reaches the
+east lanes' own pins from outside as well, so the lanes stop 4.5 um short of
+the east edge. That leaves 35.6 um for the column, just over the keep-out's
+35 um. The frozen figures are in the README.
 
 Port budgets
 ~~~~~~~~~~~~
