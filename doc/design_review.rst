@@ -6,9 +6,8 @@ requirements and the plan, and who worked concrete cases through it. Each
 finding below was shown with a failing case, and the specification
 (:doc:`plan`) carries the fix. Rows P1 to P4 were found while the
 specification's stage timing was written, and had the same treatment. Rows R17
-and R18 came from a later review of the plan. The last
-column names the test or run that covers the row, and says where it has not
-run yet.
+and R18 came from a later review of the plan. The last column names the test
+or run that covers the row, and says where it has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +73,8 @@ run yet.
      - serious
      - The clock gate wrapper ORs the domain's reset into its enable.
      - four-state reset simulation with ``adc_valid`` low through the reset
-       (``make reset-x``); gate-level simulation from random starts in
-       sign-off (not run yet)
+       (``make reset-x``); the sign-off's gate-level simulation of both
+       levels' netlists (run 009)
    * - R7
      - A read acknowledged just before a core reset returns reset or mixed
        data with an OKAY response.
@@ -142,7 +141,8 @@ run yet.
      - minor
      - ``clk``, ``scan_en``, ``test_mode`` and the scan ports are not
        registered.
-     - scan shift simulation through every chain (not run yet)
+     - scan shift simulation through every chain of both routed netlists
+       (``make scan-sim-lane scan-sim-top``, run 009)
    * - R17
      - The drop adapts ``a`` in ``x + a*x^2 - c`` by sign-sign LMS, and
        ``x^2`` is never negative, so every term carries the error's sign

@@ -2,9 +2,11 @@ Runs
 ====
 
 Every run that decided something, latest last. Timing is at SS with 5% OCV
-(10% on the SRAMs) and 30 ps of setup uncertainty, at placement with ideal
-clocks; hold is at the same corner. Nothing is routed yet, so overflow and
-DRC counts do not exist. Area is the placed standard-cell count.
+(10% on the SRAMs) and 30 ps of setup uncertainty. Up to run 004 it is at
+placement with ideal clocks and hold is at the same corner; from run 005 on
+setup is at SS and hold at FF on the routed and extracted layout, worst of
+both modes. Overflow is that of the final global route, DRC the sign-off
+command's count of markers beyond a stock block's. Area is the cell count.
 
 .. list-table::
    :header-rows: 1
@@ -110,6 +112,46 @@ DRC counts do not exist. Area is the placed standard-cell count.
      - as run 005
      - 0
      - 16,181 after synthesis
+   * - :doc:`007 <007_lane_grid_vias>`
+     - ``68b6ed9``
+     - lane
+     - SIGNOFF PASS
+     - +40.7 (SS)
+     - 0
+     - +12.1 (FF)
+     - 
+     - 0
+     - 16,181 after synthesis
+   * - :doc:`008 <008_top_routed>`
+     - ``68b6ed9`` to ``6ab2a17``
+     - top
+     - sign-off, failed on drc
+     - +33.2 (SS)
+     - 0
+     - +5.4 (FF)
+     - 23 edges over reduced capacity, none short of tracks
+     - 18
+     - 13,233 after synthesis
+   * - :doc:`009 <009_signoff>`
+     - ``30f86fb``
+     - lane
+     - SIGNOFF PASS
+     - +38.6 (SS)
+     - 0
+     - +10.5 (FF)
+     - 5 edges over reduced capacity, none short of tracks
+     - 0
+     - 16,181 after synthesis, 18,029 placed
+   * - :doc:`009 <009_signoff>`
+     - ``30f86fb``
+     - top
+     - SIGNOFF PASS
+     - +36.9 (SS)
+     - 0
+     - +10.3 (FF)
+     - 23 edges over reduced capacity, none short of tracks
+     - 0
+     - 13,308 after synthesis, 20,241 placed
 
 Run 004 changed only the top's grid; its figures are static drop estimates and
 stand in the record. The lane's figures in the CI of ``e16055e`` equal those
