@@ -297,6 +297,39 @@ macro-bench:
 	$(MACRO_BENCH)/Vmacro_model_tb | tee -a $(BUILD)/macro_bench.log | grep -E '^BENCH (PASS|FAIL)' | tail -1 | grep -qx 'BENCH PASS' \
 	  || { tail -20 $(BUILD)/macro_bench.log; exit 1; }
 
+# Hand-off views
+# Each routed level's GDS, netlist, parasitics and constraints by mode, and
+# the lane's abstract and timing views, in build/handoff.
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff handoff-lane handoff-top
+
+$(STAMPS)/trfe_lane.handoff: $(LANE)/final.odb flow/handoff.tcl $(LANE_LAYOUT) \
+  $(call with_sourced,constraints/trfe_lane.shift.sdc) FORCE
+	$(call stamp,$(PNR_VERSION))
+$(LANE)/handoff/trfe_lane.spef: $(STAMPS)/trfe_lane.handoff
+	$(call layout,handoff,trfe_lane,$(LANE_SDC),,)
+	$(call layout,handoff,trfe_lane,constraints/trfe_lane.shift.sdc,,)
+
+$(STAMPS)/trfe.handoff: $(TOP)/final.odb flow/handoff.tcl $(TOP_MODES) FORCE
+	$(call stamp,$(PNR_VERSION) $(TOP_LANE_VIEWS))
+$(TOP)/handoff/trfe.spef: $(STAMPS)/trfe.handoff
+	$(call layout,handoff,trfe,$(TOP_SDC),$(TOP_LANE_VIEWS)/trfe_lane_SS.lib,)
+	$(call layout,handoff,trfe,constraints/trfe.shift.sdc,$(TOP_LANE_VIEWS)/trfe_lane_SS.lib,)
+
+handoff-lane: $(LANE)/handoff/trfe_lane.spef $(LANE)/final.gds $(LANE)/final.v routed-views-lane
+	mkdir -p $(HANDOFF)/trfe_lane
+	cp $(LANE)/final.gds $(HANDOFF)/trfe_lane/trfe_lane.gds
+	cp $(LANE)/final.v $(HANDOFF)/trfe_lane/trfe_lane.v
+	cp $(LANE)/handoff/* $(ROUTED_VIEWS)/trfe_lane.lef $(ROUTED_LANE_LIBS) $(HANDOFF)/trfe_lane/
+
+handoff-top: $(TOP)/handoff/trfe.spef $(TOP)/final.gds $(TOP)/final.v
+	mkdir -p $(HANDOFF)/trfe
+	cp $(TOP)/final.gds $(HANDOFF)/trfe/trfe.gds
+	cp $(TOP)/final.v $(HANDOFF)/trfe/trfe.v
+	cp $(TOP)/handoff/* $(HANDOFF)/trfe/
+
+handoff: handoff-lane handoff-top
+
 # Sign-off
 # Both levels from the RTL to GDS, the whole sign-off run of each, then the
 # project's own checks. Every step runs even when one before it fails, and
