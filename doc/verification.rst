@@ -539,8 +539,9 @@ Mutants
 The sign-off mutant check draws 30 mutants over all modules and 20 in
 control logic at each level, and the eight runs must catch 26 and 14 of them.
 At the lane level the same testbench runs with the mutant in all six lanes.
-The last runs (``signoff run signoff/trfe.toml --only bench,mutants`` and the
-same for ``trfe_lane.toml``), with the cases as described above, gave:
+Runs of ``signoff run signoff/trfe.toml --only bench,mutants`` and the same
+for ``trfe_lane.toml``, with the cases as described above, and the whole
+sign-off runs of run 009 (``runs/009_signoff.rst``) both gave:
 
 .. list-table::
    :header-rows: 1
