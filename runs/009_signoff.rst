@@ -74,8 +74,18 @@ Sign-off figures
      - 251,668 um
 
 The DRC check reads a draw of 10 um windows, 36 of the lane's 56 and 94 of
-the top's 468. On the same lane GDS, three more draws (``--only drc --seed 1``
-to ``3``) also found nothing.
+the top's 468. On the same GDS of each level, three more draws (``--only drc
+--seed 1`` to ``3``) also found nothing:
+
+.. code-block:: text
+
+   trfe_lane, seeds 1 to 3:  PASS  drc  3 of 3 items passed (each)
+   trfe, seed 1:             PASS  drc  3 of 3 items passed, 2023 s
+   trfe, seed 2:             PASS  drc  3 of 3 items passed, 1969 s
+   trfe, seed 3:             PASS  drc  3 of 3 items passed, 1986 s
+
+Which windows the draws share was not counted. If they fall independently,
+four draws of a fifth leave about two fifths of the top's windows unread.
 
 Own checks
 ----------
