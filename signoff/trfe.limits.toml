@@ -56,3 +56,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 6.0
+
+# frozen outline, 257.580 x 171.720 um (3:2) from the lanes at 50% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 44231.7

@@ -3,7 +3,8 @@
 # configuration.
 kind = "block"
 kit = "asap7"
-cells = 54000                     # twice the planned 27,000 per lane
+cells = 36000                     # twice the corrected 18,000 per lane (16,200 at
+                                  # 14 taps, and about 8% more for the final drop)
 
 [limits]
 ir_drop_pct = 1.0                 # the lane's share of the 3% per rail
@@ -35,3 +36,8 @@ uncertainty_ns = [0.008, 0.030]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# frozen lane outline, 64.476 x 79.920 um from 50% utilization at base freeze
+[[goal]]
+figure = "die_area_um2"
+max = 5152.93
