@@ -123,6 +123,7 @@ proc restore_stage {delay loads} {
 }
 proc remove_stage {delay} {
   set output [[$delay findITerm Y] getNet]
+  $delay setDoNotTouch false
   odb::dbInst_destroy $delay
   odb::dbNet_destroy $output
 }
