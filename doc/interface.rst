@@ -187,9 +187,23 @@ Addresses are byte addresses. Reads of unused bits return 0.
    * - 0x030
      - ``ASYM_THRESH``
      - rw
-     - final revision only, unmapped in the base: [10:0] threshold ``θ`` of
-       the asymmetry update for reader A (81), [26:16] for reader B (81),
-       unsigned, in units of ``x^2``
+     - final revision only: [10:0] threshold ``θ`` of reader A (81),
+       [26:16] of reader B (81), unsigned, in units of ``x^2``
+   * - 0x034
+     - ``ASYM_GAIN_A``
+     - rw
+     - final revision only: [15:0] gain accumulator ``G`` of reader A,
+       signed (0); the lanes use ``G >>> 8``
+   * - 0x038
+     - ``ASYM_GAIN_B``
+     - rw
+     - as ``ASYM_GAIN_A``, for reader B
+   * - 0x03C
+     - ``ASYM_CFG``
+     - rw
+     - final revision only: [5:0] offset ``c`` of reader A (0), [13:8] of
+       reader B (0), both signed; [18:16] ``STEP`` (1); [24] ``ASYM_EN_A``
+       (0), [25] ``ASYM_EN_B`` (0)
    * - 0x040 + 4i
      - ``TAP_A[i]``
      - rw
@@ -203,6 +217,10 @@ Addresses are byte addresses. Reads of unused bits return 0.
      - bank window
      - rw
      - coefficient banks, see below
+
+In the base revision the addresses 0x030 to 0x03C are unmapped. Reads of
+``ASYM_GAIN_A`` and ``ASYM_GAIN_B`` return ``G`` in bits 15:0, not sign
+extended.
 
 Bank window: address bit 8 selects the reader (0 for A), bits 7:3 the phase
 and bit 2 the half. Half 0 holds ``c0`` in bits 9:0 and ``c1`` in bits 19:10,
@@ -233,6 +251,14 @@ Where requests meet
    * - history RAM read and write in one cycle, same word
      - different slots; the read slot is unchanged by the masked write, so
        the order is free
+   * - APB write to ``ASYM_GAIN_A`` or ``ASYM_GAIN_B`` in the cycle in which
+       the adaptation updates ``G`` (final revision)
+     - the APB value is kept
+   * - APB write to an asymmetry register while the readers run (final
+       revision)
+     - taken; the lanes use a new ``G`` or ``c`` for the corrections three
+       edges after the write, and a new ``θ``, ``STEP`` or enable from the
+       next term or update on
    * - APB read acknowledged just before a core reset
      - ends normally with the value read
    * - APB access during a core reset, or before the core acknowledged it
@@ -319,11 +345,13 @@ cycle.
    * - ``asym_a_gain``, ``asym_b_gain``, ``asym_a_dc``, ``asym_b_dc``
      - in
      - 8, 8, 6, 6
-     - asymmetry correction of the final drop; unread in the base
+     - gain ``a`` and offset ``c`` of the asymmetry correction; unread in
+       the base
    * - ``asym_a_term``, ``asym_b_term``
      - out
      - 4 each
-     - sign-sign terms of the final drop; 0 in the base
+     - magnitude ``r`` of the lane's read-back sample, for the asymmetry
+       update; 0 in the base
 
 Bank access timing inside the lane: the request registers take ``ib_*`` one
 edge after the top drives it, the macro takes it at the next edge, and

@@ -205,37 +205,94 @@ value of its own cycle. Between sweeps ``eqw_en`` is low.
 Asymmetry correction (final revision)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The final revision corrects the head's asymmetry ahead of the equalizers.
-Each raw sample ``x`` of a reader becomes ``x + a*x^2 - c``, where the
-residual offset ``c`` is programmed and the gain ``a`` is adapted at the top
-by sign-sign LMS. The base revision has the lane pins for it (``asym_*``)
-tied off, and its register reads as unmapped.
+The final revision (the *drop*) corrects the head's asymmetry and a residual
+DC offset ahead of the equalizers. Every lane corrects all six new samples of
+each reader as they enter it, so the sample bus and the pins stay as they
+are, and everything downstream in the lane (the equalizer, the history RAM
+and therefore the adaptation) sees corrected samples only. The taps then adapt
+on what they filter. The base revision has the lane pins for the correction
+(``asym_*``) tied off, and its asymmetry registers read as unmapped.
 
-Because ``x^2`` is never negative, an update on the sign of ``x^2`` alone
-takes the sign of the error in every term, as an offset update would. A
-residual offset of one LSB in ``c`` then drives ``a`` to about 0.008 in the
-model, where ``a*x^2`` takes up the offset, although the head is symmetric.
-We therefore compare ``x^2`` with a threshold ``θ``. For each
-issued beat and reader, every lane forms
+For a raw sample ``x`` of one reader, with that reader's gain ``a`` and
+offset ``c``:
 
-``term = s * sign(x^2 - θ)``
+| ``p = a * x * x``
+| ``q = (p + 2048) >>> 12``
+| ``x' = sat_6(x + q - c)``
 
-where ``s`` is +1 when the error sign bit is 1 (``z`` below its ideal value)
-and -1 otherwise, and ``x`` is the raw sample, before correction, that the
-adaptation pairs with that error for tap ``MAIN_TAP`` (for the reset value
-of ``MAIN_TAP`` where it is ``T`` or more). The term is 0 where
-the position holds no bit instant or ``x^2`` equals ``θ``. The top sums the
-six lanes' terms, and ``a`` moves up by the sum times its step. The formats
-of ``a`` and ``c``, the step and the stage timing are given with the drop's
-RTL.
+.. list-table::
+   :header-rows: 1
 
-``θ`` is set per reader in ``ASYM_THRESH`` (:doc:`interface`) and must be the
-median of ``x^2`` over the zone, so that ``sign(x^2 - θ)`` is +1 and -1
-equally often. A constant error sign then gives terms that cancel, and an
-offset leaves ``a`` alone. The mean of ``x^2`` is not good enough. With our
-channel the median is 81 and the mean 127, so at the mean 63% of the terms
-have one sign, and a one-LSB offset makes ``a`` run away (past 0.08 within
-300,000 samples). The reset value is the model channel's median.
+   * - Quantity
+     - Format
+   * - raw sample ``x``, corrected sample ``x'``
+     - 6-bit signed
+   * - gain ``a`` (lane pins ``asym_a_gain``, ``asym_b_gain``)
+     - 8-bit signed, 4096 is 1.0; the top drives -64 to 63 (-0.0156 to
+       +0.0154)
+   * - offset ``c`` (lane pins ``asym_a_dc``, ``asym_b_dc``)
+     - 6-bit signed, in sample units
+   * - gain accumulator ``G`` (top)
+     - 16-bit signed, 1048576 is 1.0, held between -16384 and 16383;
+       ``a = G >>> 8``
+   * - term magnitude ``r`` (lane pins ``asym_a_term``, ``asym_b_term``)
+     - 4-bit unsigned, ``min(|x'|, 15)``
+
+With ``a = 0`` and ``c = 0`` every sample passes unchanged, so the drop then
+produces the base's ``det_*`` outputs, one cycle later. ``a`` is held within
+-64 to 63 because the correction stops being monotonic beyond that: with
+``a = 127``, ``x = -32`` would become 0 and ``x = -16`` would become -8. The
+range is still one and a half times the largest asymmetry we expect (about
+0.01).
+
+The gain is adapted at the top by sign-sign LMS, per reader. The error sign
+of a bit is paired with the sample that the adaptation pairs with it for tap
+``i = MAIN_TAP`` (or tap 5, the reset value, where ``MAIN_TAP`` is ``T`` or
+more), so the term meets the error that this sample shaped most. Because
+``x^2`` is never negative, an update on the sign of ``x^2`` alone would take
+the sign of the error in every term, as an offset update does. A residual
+offset of one LSB in ``c`` then drives ``a`` to about 0.008 in the model,
+where ``a*x^2`` takes up the offset, although the head is symmetric. We
+therefore compare the square with a threshold ``θ``, the median of ``x^2``
+over the zone, so that the comparison is +1 and -1 equally often, a constant
+error sign gives terms that cancel, and an offset leaves ``a`` alone. The mean
+is not good enough: with our channel the median is 81 and the mean 127, so at
+the mean 63% of the terms have one sign, and a one-LSB offset makes ``a`` run
+away (in the behavioural model, which has no limit on ``a``, past 0.08 within
+300,000 samples; in the design ``G`` would sit at its limit). The reset value
+is the model channel's median.
+
+A *returned beat* is an issued beat whose error signs have come back, which
+happens for every issued beat, for both readers alike, whether or not a reader
+runs. For each returned beat ``m'`` and each position ``p`` (0 to 5) of a
+reader's error signs, the paired sample is lane ``j = (p - i) mod 6``'s
+corrected sample of beat ``m' - floor((j + i) / 6)``, as read back from that
+lane's history RAM (:ref:`history-ram`). With ``r`` its magnitude from the
+lane's ``asym_*_term`` pin:
+
+``term_p = s_p * sign(r^2 - θ)``
+
+where ``s_p`` is +1 when the error sign bit is 1 (``z`` below its ideal value)
+and -1 otherwise. The term is 0 where the position holds no bit instant
+(``err_*_valid`` low), where ``r^2`` equals ``θ``, or where the paired beat has
+not returned since the core reset. Because ``r`` stops at 15, the comparison
+is exact for ``θ`` up to 224. The six terms are summed into ``S`` (-4 to 4,
+since a beat holds at most four bit instants), and for a reader whose
+``ASYM_EN`` bit is set
+
+``G = min(max(G + S * 2^STEP, -16384), 16383)``
+
+once per returned beat, with ``STEP`` from ``ASYM_CFG``. An APB write of
+``G`` in the cycle of an update wins, and the next update adds to the written
+value. A write of ``STEP``, ``ASYM_EN``, ``θ`` or ``c`` takes effect from the
+next update or correction on, so all of them may be written while the readers
+run.
+
+The update assumes a positive main tap, as after reset (256). With a negative
+main tap the error's sign is inverted, and ``G`` would run to its limit, so
+``ASYM_EN`` must be set only while the main tap is positive. ``G`` and ``c`` reach
+the lanes through output registers of the top and the lanes' input registers,
+like every other lane input.
 
 Timing of the data path
 -----------------------
@@ -346,10 +403,64 @@ master taps are updated at ``U = N+T+5``, and a sweep that follows the round
 drives its first copy at ``U+1``. An APB write to a tap register in the same
 cycle as ``U`` wins.
 
+Timing in the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drop adds one register stage in each lane between its input registers and
+the ingress: the corrected samples ``x'`` of both readers, taken at ``a+2``
+from the input registers of ``a+1``. Every later lane stage of the table moves
+one edge later for the same beat (ingress and first equalizer stage at
+``a+3``, ``y`` at ``a+5``, the ring registers at ``a+6``). At the top, the
+issue flag passes one more register, so the NCO step of beat ``m`` is
+``N = A+3`` and every edge from ``N`` on in the table, in the lanes as at the
+top, is one edge later than in the base. The loop itself is unchanged: a
+``P`` written at ``A+14`` is first used at ``A+15``, 12 cycles from ``N``.
+The interpolation window is taken at ``A+7`` from the ring registers of
+``A+6``. With ``a = 0`` and ``c = 0`` every ``det_*`` output of the drop
+equals the base's one cycle earlier, except at the edge where a core reset
+takes effect, which clears the output that the base still shows. APB
+responses are not delayed. The adaptation timing relative to ``N`` is the
+same as in the base.
+
+The asymmetry path for the errors of beat ``m``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register (level)
+   * - ``A+13``
+     - ``err_*`` outputs (top)
+   * - ``A+14``
+     - ``err_*`` input registers and read-back of beat ``m`` (lane)
+   * - ``A+15``
+     - ``asym_*_term``: ``r`` of the lane's own read-back sample of beat
+       ``m``, both readers (lane)
+   * - ``A+16``
+     - term input registers: the six lanes' ``r`` enter entry 0 of a
+       four-entry history of returned beats per reader, the older entries
+       shift by one, and beat ``m``'s error signs arrive, delayed from
+       ``A+13`` (top)
+   * - ``A+17``
+     - ``S`` of each reader, from ``θ`` and ``MAIN_TAP`` as they stand after
+       ``A+16`` (top)
+   * - ``A+18``
+     - ``G`` of each reader whose ``ASYM_EN`` is set (top)
+
+Entry ``d`` of the history holds beat ``m' - d`` and a flag that it has been
+filled since the core reset. The history moves only on returned beats, so
+bubbles change nothing in the pairing. ``G`` and ``c`` as they stand after
+edge ``u`` are driven onto ``asym_*_gain`` and ``asym_*_dc`` at ``u+1``, taken
+by the lanes' input registers at ``u+2`` and used by the corrections taken at
+``u+3``. ``asym_*_term`` holds its value between returned beats.
+
+.. _history-ram:
+
 History RAM
 ~~~~~~~~~~~
 
-Each lane writes its own raw samples into ``u_hist`` and reads them back when
+Each lane writes its own samples (raw in the base, corrected in the final
+revision) into ``u_hist`` and reads them back when
 their own beat's error signs return. A word holds three beats, 13 bits each,
 so the 32 words hold 96 beats:
 
@@ -406,6 +517,14 @@ every ``det_*`` valid is low, and APB accesses to the core end with
 ``apb_pslverr``. An APB reset alone returns the bus side to idle and leaves
 the core and its registers running.
 
+In the final revision a core reset also returns ``G`` and ``c`` to 0, ``θ``
+to 81, ``STEP`` to 1 and the ``ASYM_EN`` bits to 0, and empties the history
+of returned beats, so the adaptation starts again from zero and pairs only
+beats taken after the reset. The lanes' gain and offset registers return to 0
+with the lane's own reset, so samples pass uncorrected until ``G`` or ``c`` is
+written. An APB reset alone changes none of them, and the correction and its
+adaptation go on.
+
 Clock gates are the kit's integrated clock gate behind a wrapper, enabled by a
 stage's valid, the adaptation enable or a register write enable. The wrapper
 ORs its domain's synchronous reset into the enable, so that a reset is taken
@@ -448,6 +567,15 @@ whole number of sites, the channels take the widest track-aligned value within
 east lanes' own pins from outside as well, so the lanes stop 4.5 um short of
 the east edge. That leaves 35.6 um for the column, just over the keep-out's
 35 um. The frozen figures are in the README.
+
+The planned sizes are corrected by the first synthesis. The specification
+estimated about 27,000 cells a lane and 14,000 at the top at 12 taps. At 14
+taps, the largest legal count, the lane synthesized to 16,184 cells
+(``runs/002_equalizer_taps.rst``) and the top to 13,308 (run 009), so the
+planned size is about 16,200 cells a lane and 110,000 in all, and about
+18,000 a lane once the drop's correction is added. No logic is added to reach the earlier estimate.
+The drop is placed in the frozen outline, where the lanes' utilization rises
+from 50% to about 54%.
 
 Port budgets
 ~~~~~~~~~~~~
