@@ -220,7 +220,9 @@ Addresses are byte addresses. Reads of unused bits return 0.
 
 In the base revision the addresses 0x030 to 0x03C are unmapped. Reads of
 ``ASYM_GAIN_A`` and ``ASYM_GAIN_B`` return ``G`` in bits 15:0, not sign
-extended.
+extended. A write of ``G`` is taken as written. A value outside -16384 to
+16383 stands until the next update brings it back within that range, and
+gives a gain outside -64 to 63 meanwhile, so software should not write one.
 
 Bank window: address bit 8 selects the reader (0 for A), bits 7:3 the phase
 and bit 2 the half. Half 0 holds ``c0`` in bits 9:0 and ``c1`` in bits 19:10,
