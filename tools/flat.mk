@@ -38,7 +38,7 @@ flat-timing:
 # $(call check_targets,LEVEL,LAYOUT_FOLDER,REPORT,SETTINGS)
 define check_targets
 	mkdir -p $(FLAT)/reports
-	env LEVEL=$(1) LAYOUT=$(2)/final.odb SYNTH=$(2)/synth.v REPORT=$(3)/report.json THREADS=$(FLAT_THREADS) $(4) \
+	env LEVEL=$(1) REV=$(REV) LAYOUT=$(2)/final.odb SYNTH=$(2)/synth.v REPORT=$(3)/report.json THREADS=$(FLAT_THREADS) $(4) \
 	  $(PNR) -no_init -exit scripts/check_targets.tcl 2>&1 | tee $(FLAT)/reports/targets_$(1).log; \
 	  test $${PIPESTATUS[0]} -eq 0
 endef
@@ -54,8 +54,8 @@ targets-top:
 # LANE_SIGNOFF_RUN=$(FLAT)/lane TOP_SIGNOFF_RUN=$(FLAT)/top.
 flat-parasitics-lane:
 	mkdir -p $(FLAT)
-	$(SIGNOFF) run signoff/trfe_lane.toml -j $(FLAT_THREADS) --only parasitics --out $(FLAT)/lane
+	$(SIGNOFF) run signoff/trfe_lane$(CONFIG_SUFFIX).toml -j $(FLAT_THREADS) --only parasitics --out $(FLAT)/lane
 
 flat-parasitics-top:
 	mkdir -p $(FLAT)
-	$(SIGNOFF) run signoff/trfe.toml -j $(FLAT_THREADS) -D top=$(FLAT_TOP) --only parasitics --out $(FLAT)/top
+	$(SIGNOFF) run signoff/trfe$(CONFIG_SUFFIX).toml -j $(FLAT_THREADS) -D top=$(FLAT_TOP) --only parasitics --out $(FLAT)/top

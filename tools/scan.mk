@@ -8,8 +8,7 @@
 
 SCAN_SIM := poppy
 SCAN_SIM_THREADS := 4
-SCAN_MODELS := rtl/macro_models/ICGx1_ASAP7_75t_R.v rtl/macro_models/fakeram_32x46.v \
-  rtl/macro_models/fakeregfile_32x46.v
+SCAN_MODELS := $(addprefix $(SRC)rtl/macro_models/,ICGx1_ASAP7_75t_R.v fakeram_32x46.v fakeregfile_32x46.v)
 
 # Passes on exit 0 with BENCH PASS as the last verdict. The chain report,
 # cell models, file list and log go to OUT, which is emptied first.
@@ -18,7 +17,7 @@ define scan_sim
 	rm -rf $(1)
 	mkdir -p $(1)
 	python3 scripts/scan_chains.py --out $(1) $(3)
-	printf '%s\n' +incdir+$(1) $(SCAN_MODELS) $(1)/cells.v $(2) tb/scan_shift_tb.sv > $(1)/files.f
+	printf '%s\n' +incdir+$(1) $(SCAN_MODELS) $(1)/cells.v $(2) $(SRC)tb/scan_shift_tb.sv > $(1)/files.f
 	$(SCAN_SIM) sim -f $(1)/files.f --top scan_shift_tb --seed 1 --timescale 1ns/1ps \
 	  --threads $(SCAN_SIM_THREADS) --build-threads $(SCAN_SIM_THREADS) > $(1)/sim.log 2>&1 \
 	  || { tail -30 $(1)/sim.log; exit 1; }
