@@ -9,7 +9,8 @@ layout = db.Layout()
 layout.read(lane)
 block = layout.cell("trfe_lane")
 if block is None:
-    sys.exit(f"lane_gds: {lane} has no cell trfe_lane")
+    print(f"lane_gds: {lane} has no cell trfe_lane", file=sys.stderr)
+    sys.exit(1)
 
 # The merge adds a read cell's shapes to the cell of the same name. The
 # lane's generated vias share names with the top's but not their

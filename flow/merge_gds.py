@@ -31,7 +31,8 @@ merged = db.Layout()
 merged.read(layout, options)
 design = merged.cell(top)
 if design is None:
-    sys.exit(f"merge_gds: {layout} has no cell {top}")
+    print(f"merge_gds: {layout} has no cell {top}", file=sys.stderr)
+    sys.exit(1)
 
 # The DEF reader draws each cell from its LEF. Those drawings go, and the
 # cell layouts take their place; vias keep theirs.
@@ -46,7 +47,8 @@ for path in cell_files:
 missing = [name for name in sorted(used)
            if merged.cell(name).is_empty() and not any(pattern.fullmatch(name) for pattern in empty)]
 if missing:
-    sys.exit(f"merge_gds: no layout for {len(missing)} cells, such as {', '.join(missing[:5])}")
+    print(f"merge_gds: no layout for {len(missing)} cells, such as {', '.join(missing[:5])}", file=sys.stderr)
+    sys.exit(1)
 
 # Only the design and what it places go out.
 stream = db.Layout()
