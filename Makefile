@@ -4,9 +4,27 @@ SHELL := /bin/bash
 # Placement repeats exactly only at one thread count, so the flow keeps six.
 # CI shares 15 cores: six for the flow, three and six for the function checks.
 THREADS ?= 6
-BUILD := build
-STAMPS := $(BUILD)/stamps
 SIGNOFF := signoff
+
+# Revision: the frozen base, or the final revision (drop). The drop is
+# eco/drop.patch on a copy of the base's RTL, model, bench and cases in
+# build/drop/src, and is laid out from the base's frozen floorplans, so
+# the base must be built first. Each has its own build folder and sign-off
+# configurations (signoff/NAME.toml, signoff/NAME_drop.toml).
+REV ?= base
+ifeq ($(REV),base)
+BUILD := build
+SRC :=
+CONFIG_SUFFIX :=
+else ifeq ($(REV),drop)
+BUILD := build/drop
+SRC := $(BUILD)/src/
+CONFIG_SUFFIX := _drop
+FROZEN := build
+else
+$(error REV is base or drop, not $(REV))
+endif
+STAMPS := $(BUILD)/stamps
 
 # A stage that fails leaves no output behind, so the next run redoes it.
 .DELETE_ON_ERROR:
@@ -21,8 +39,24 @@ include tools/top.mk
 
 all: lane top
 
+# The drop's sources: a fresh copy of the base's, patched, with the paths
+# in its design files pointing into the copy. Make reads the copy's design
+# files, so it builds the copy before anything else.
+ifeq ($(REV),drop)
+ECO_SOURCES := $(shell find rtl tb model tests designs -type f ! -path '*/__pycache__/*')
+$(SRC)sources.mk: eco/drop.patch $(ECO_SOURCES)
+	rm -rf $(SRC)
+	mkdir -p $(SRC)
+	cp -r rtl tb model tests designs $(SRC)
+	patch -p1 -s -d $(SRC) < eco/drop.patch
+	sed -i 's#"\(rtl\|tb\|model\|tests\)/#"$(SRC)\1/#' $(SRC)designs/*.json
+	echo "# sources of the final revision, patched from the base's" > $@
+include $(SRC)sources.mk
+endif
+
 # RTL of a level, as its design file lists it
-rtl_of = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+rtl_of = $(if $(wildcard $(SRC)designs/$(1).json),$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SRC)designs/$(1).json))
 
 # An SDC or Tcl file with every file that it sources
 sourced = $(shell sed -n 's/^[[:space:]]*source[[:space:]]\{1,\}\([^[:space:];]*\).*/\1/p' $(1))
@@ -38,6 +72,17 @@ stamp = @scripts/stamp.sh $@ '$(strip $(1))' $(filter-out FORCE,$^)
 
 FORCE:
 
+# The drop's floorplan and grid must equal the base's, fixed cells included.
+# $(call compare_frozen,LEVEL,STAGE,SECTIONS)
+FLOORPLAN_SECTIONS := die,rows,tracks,pins,blockages,fixed
+GRID_SECTIONS := die,pins,fixed,supply
+ifeq ($(REV),drop)
+define compare_frozen
+	python3 scripts/compare_floorplan.py --sections $(3) $(FROZEN)/$(1)/$(2).def $(BUILD)/$(1)/$(2).def \
+	  > $(BUILD)/$(1)/reports/compare_$(2).log || { cat $(BUILD)/$(1)/reports/compare_$(2).log; exit 1; }
+endef
+endif
+
 # Lane partition
 
 LANE := $(BUILD)/trfe_lane
@@ -51,15 +96,26 @@ $(STAMPS)/trfe_lane.synth: $(LANE_RTL) $(call with_sourced,$(LANE_SDC)) tools/sy
 $(LANE)/synth.v: $(STAMPS)/trfe_lane.synth
 	$(call synthesize,trfe_lane,$(LANE),$(LANE_RTL),$(LANE_SDC),,,)
 
+ifeq ($(REV),base)
 $(STAMPS)/trfe_lane.floorplan: $(LANE)/synth.v flow/floorplan.tcl $(LANE_LAYOUT) FORCE
 	$(call stamp,$(PNR_VERSION))
 $(LANE)/floorplan.odb $(LANE)/floorplan.def &: $(STAMPS)/trfe_lane.floorplan
 	$(call layout,floorplan,trfe_lane,$(LANE_SDC),,)
+else
+$(STAMPS)/trfe_lane.floorplan: $(LANE)/synth.v flow/eco_floorplan.tcl $(FROZEN)/trfe_lane/floorplan.def \
+  scripts/compare_floorplan.py $(LANE_LAYOUT) FORCE
+	$(call stamp,$(PNR_VERSION))
+$(LANE)/floorplan.odb $(LANE)/floorplan.def &: export FROZEN_DEF := $(FROZEN)/trfe_lane/floorplan.def
+$(LANE)/floorplan.odb $(LANE)/floorplan.def &: $(STAMPS)/trfe_lane.floorplan
+	$(call layout,eco_floorplan,trfe_lane,$(LANE_SDC),,)
+	$(call compare_frozen,trfe_lane,floorplan,$(FLOORPLAN_SECTIONS))
+endif
 
 $(STAMPS)/trfe_lane.pdn: $(LANE)/floorplan.odb flow/pdn.tcl $(LANE_LAYOUT) FORCE
 	$(call stamp,$(PNR_VERSION))
 $(LANE)/pdn.odb $(LANE)/pdn.def &: $(STAMPS)/trfe_lane.pdn
 	$(call layout,pdn,trfe_lane,$(LANE_SDC),,)
+	$(call compare_frozen,trfe_lane,pdn,$(GRID_SECTIONS))
 
 $(STAMPS)/trfe_lane.scan: $(LANE)/pdn.odb flow/scan.tcl $(LANE_LAYOUT) FORCE
 	$(call stamp,$(PNR_VERSION))
@@ -140,7 +196,7 @@ TOP_LAYOUT := $(call with_sourced,$(TOP_SDC)) $(TOP_SETTINGS) $(VIEWS)/trfe_lane
 
 # The top's RTL without the lane's inner modules; the lane's own file stays
 # to declare the black box.
-LANE_INNER := $(filter-out rtl/trfe_pkg.sv rtl/clock_gate.sv rtl/trfe_lane.sv,$(LANE_RTL))
+LANE_INNER := $(filter-out $(addprefix $(SRC)rtl/,trfe_pkg.sv clock_gate.sv trfe_lane.sv),$(LANE_RTL))
 TOP_RTL := $(filter-out $(LANE_INNER),$(call rtl_of,trfe))
 
 top_layout = $(call layout,$(1),trfe,$(TOP_SDC),$(VIEWS)/trfe_lane_SS.lib,$(LANE_LEF))
@@ -151,15 +207,26 @@ $(STAMPS)/trfe.synth: $(TOP_RTL) $(call with_sourced,$(TOP_SDC)) tools/synth_top
 $(TOP)/synth.v: $(STAMPS)/trfe.synth
 	$(call synthesize_top,$(TOP),$(TOP_RTL),$(TOP_SDC),$(VIEWS)/trfe_lane_SS.lib,$(LANE_LEF))
 
+ifeq ($(REV),base)
 $(STAMPS)/trfe.floorplan: $(TOP)/synth.v flow/top_floorplan.tcl flow/top_straps.tcl $(TOP_LAYOUT) $(LANE_LEF) FORCE
 	$(call stamp,$(PNR_VERSION))
 $(TOP)/floorplan.odb $(TOP)/floorplan.def &: $(STAMPS)/trfe.floorplan
 	$(call top_layout,top_floorplan)
+else
+$(STAMPS)/trfe.floorplan: $(TOP)/synth.v flow/eco_floorplan.tcl $(FROZEN)/trfe/floorplan.def \
+  scripts/compare_floorplan.py $(TOP_LAYOUT) $(LANE_LEF) FORCE
+	$(call stamp,$(PNR_VERSION))
+$(TOP)/floorplan.odb $(TOP)/floorplan.def &: export FROZEN_DEF := $(FROZEN)/trfe/floorplan.def
+$(TOP)/floorplan.odb $(TOP)/floorplan.def &: $(STAMPS)/trfe.floorplan
+	$(call top_layout,eco_floorplan)
+	$(call compare_frozen,trfe,floorplan,$(FLOORPLAN_SECTIONS))
+endif
 
 $(STAMPS)/trfe.pdn: $(TOP)/floorplan.odb flow/top_pdn.tcl flow/top_straps.tcl $(TOP_LAYOUT) FORCE
 	$(call stamp,$(PNR_VERSION))
 $(TOP)/pdn.odb $(TOP)/pdn.def &: $(STAMPS)/trfe.pdn
 	$(call top_layout,top_pdn)
+	$(call compare_frozen,trfe,pdn,$(GRID_SECTIONS))
 
 $(STAMPS)/trfe.scan: $(TOP)/pdn.odb flow/scan.tcl $(TOP_LAYOUT) FORCE
 	$(call stamp,$(PNR_VERSION))
@@ -207,19 +274,20 @@ include tools/flat.mk
 # $(call early,NAME,DEF,SETTINGS)
 define early
 	mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --early $(2) $(3) --out $(BUILD)/signoff/$(1).early \
+	$(SIGNOFF) run signoff/$(1)$(CONFIG_SUFFIX).toml -j $(THREADS) --early $(2) $(3) --out $(BUILD)/signoff/$(1).early \
 	  2>&1 | tee $(BUILD)/signoff/$(1).early.log; test $${PIPESTATUS[0]} -eq 0
 endef
 SIGNOFF_VERSION = $(eval SIGNOFF_VERSION := $$(shell $(SIGNOFF) --version))$(SIGNOFF_VERSION)
 
-$(STAMPS)/trfe_lane.early: $(LANE)/place.def signoff/trfe_lane.toml signoff/trfe_lane.limits.toml designs/trfe_lane.json \
+$(STAMPS)/trfe_lane.early: $(LANE)/place.def signoff/trfe_lane$(CONFIG_SUFFIX).toml signoff/trfe_lane.limits.toml \
+  $(SRC)designs/trfe_lane.json \
   $(call with_sourced,constraints/trfe_lane.func.sdc) $(call with_sourced,constraints/trfe_lane.shift.sdc) FORCE
 	$(call stamp,$(SIGNOFF_VERSION))
 $(STAMPS)/trfe_lane.early.passed: $(STAMPS)/trfe_lane.early
 	$(call early,trfe_lane,$(LANE)/place.def)
 	touch $@
 
-$(STAMPS)/trfe.early: $(TOP)/place.def signoff/trfe.toml signoff/trfe.limits.toml designs/trfe.json \
+$(STAMPS)/trfe.early: $(TOP)/place.def signoff/trfe$(CONFIG_SUFFIX).toml signoff/trfe.limits.toml $(SRC)designs/trfe.json \
   $(call with_sourced,constraints/trfe.func.sdc) $(call with_sourced,constraints/trfe.shift.sdc) \
   $(LANE_LEF) $(LANE_LIBS) FORCE
 	$(call stamp,$(SIGNOFF_VERSION))
@@ -231,6 +299,16 @@ early-lane: $(STAMPS)/trfe_lane.early.passed
 early-top: $(STAMPS)/trfe.early.passed
 early: early-lane early-top
 check: check-lane check-top
+
+# Phase loop latency
+# Shortest loop from every lane's phase input registers back to them, in
+# register stages across both synthesized netlists, against the limit of
+# 14 cycles in the specification.
+.PHONY: loop-latency
+loop-latency: $(TOP)/synth.v $(LANE)/synth.v
+	mkdir -p $(TOP)/reports
+	python3 scripts/loop_latency.py --top $(TOP)/synth.v --lane $(LANE)/synth.v --limit 14 \
+	  2>&1 | tee $(TOP)/reports/loop_latency.log; test $${PIPESTATUS[0]} -eq 0
 
 # Continuous integration
 # From a clean build: the lane through placement, its equivalence with the
@@ -264,14 +342,15 @@ FUNCTION_THREADS_trfe_lane ?= 3
 FUNCTION_THREADS_trfe ?= 6
 function-trfe_lane function-trfe: function-%:
 	mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run signoff/$*.toml -j $(FUNCTION_THREADS_$*) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$*.function \
+	$(SIGNOFF) run signoff/$*$(CONFIG_SUFFIX).toml -j $(FUNCTION_THREADS_$*) --only $(FUNCTION_CHECKS) \
+	  --out $(BUILD)/signoff/$*.function \
 	  2>&1 | tee $(BUILD)/signoff/$*.function.log; test $${PIPESTATUS[0]} -eq 0
 function: function-trfe_lane function-trfe
 
 # Reference model
 # The model's own tests, and the bench cases that it writes.
 model-test:
-	python3 model/test_model.py
+	python3 $(SRC)model/test_model.py
 model:
 	python3 model/gen_cases.py
 
@@ -283,7 +362,7 @@ elaborate:
 # Four-state reset
 # After both resets, with adc_valid low through them, no control output of
 # the block is unknown.
-reset-x: ; $(call simulate,reset_x,reset_x_tb,$(call rtl_of,trfe) $(wildcard rtl/macro_models/*.v) tb/reset_x_tb.sv)
+reset-x: ; $(call simulate,reset_x,reset_x_tb,$(call rtl_of,trfe) $(wildcard $(SRC)rtl/macro_models/*.v) $(SRC)tb/reset_x_tb.sv)
 
 # Macro models
 # The project's own SRAM models against their bench, in Verilator.
@@ -297,54 +376,37 @@ macro-bench:
 	$(MACRO_BENCH)/Vmacro_model_tb | tee -a $(BUILD)/macro_bench.log | grep -E '^BENCH (PASS|FAIL)' | tail -1 | grep -qx 'BENCH PASS' \
 	  || { tail -20 $(BUILD)/macro_bench.log; exit 1; }
 
-# Hand-off views
-# Each routed level's GDS, netlist, parasitics and constraints by mode, and
-# the lane's abstract and timing views, in build/handoff.
-HANDOFF := $(BUILD)/handoff
-.PHONY: handoff handoff-lane handoff-top
+# Hand-off views and pictures of both routed levels
+include tools/handoff.mk
 
-$(STAMPS)/trfe_lane.handoff: $(LANE)/final.odb flow/handoff.tcl $(LANE_LAYOUT) \
-  $(call with_sourced,constraints/trfe_lane.shift.sdc) FORCE
-	$(call stamp,$(PNR_VERSION))
-$(LANE)/handoff/trfe_lane.spef: $(STAMPS)/trfe_lane.handoff
-	$(call layout,handoff,trfe_lane,$(LANE_SDC),,)
-	$(call layout,handoff,trfe_lane,constraints/trfe_lane.shift.sdc,,)
-
-$(STAMPS)/trfe.handoff: $(TOP)/final.odb flow/handoff.tcl $(TOP_MODES) FORCE
-	$(call stamp,$(PNR_VERSION) $(TOP_LANE_VIEWS))
-$(TOP)/handoff/trfe.spef: $(STAMPS)/trfe.handoff
-	$(call layout,handoff,trfe,$(TOP_SDC),$(TOP_LANE_VIEWS)/trfe_lane_SS.lib,)
-	$(call layout,handoff,trfe,constraints/trfe.shift.sdc,$(TOP_LANE_VIEWS)/trfe_lane_SS.lib,)
-
-handoff-lane: $(LANE)/handoff/trfe_lane.spef $(LANE)/final.gds $(LANE)/final.v routed-views-lane
-	mkdir -p $(HANDOFF)/trfe_lane
-	cp $(LANE)/final.gds $(HANDOFF)/trfe_lane/trfe_lane.gds
-	cp $(LANE)/final.v $(HANDOFF)/trfe_lane/trfe_lane.v
-	cp $(LANE)/handoff/* $(ROUTED_VIEWS)/trfe_lane.lef $(ROUTED_LANE_LIBS) $(HANDOFF)/trfe_lane/
-
-handoff-top: $(TOP)/handoff/trfe.spef $(TOP)/final.gds $(TOP)/final.v
-	mkdir -p $(HANDOFF)/trfe
-	cp $(TOP)/final.gds $(HANDOFF)/trfe/trfe.gds
-	cp $(TOP)/final.v $(HANDOFF)/trfe/trfe.v
-	cp $(TOP)/handoff/* $(HANDOFF)/trfe/
-
-handoff: handoff-lane handoff-top
+# Pin comparison
+# Every pin of both levels in the base revision against the final one: the
+# routed DEF and abstract LEF of each level, and the lanes' pins as the top
+# sees them. Both revisions' hand-off must stand, and any difference fails.
+.PHONY: pin-compare
+pin-compare:
+	mkdir -p build/handoff
+	python3 scripts/compare_pins.py build build/drop --table build/handoff/pin_compare.rst
 
 # Sign-off
-# Both levels from the RTL to GDS, the whole sign-off run of each, then the
-# project's own checks. Every step runs even when one before it fails, and
-# the failed steps are listed at the end. SIGNOFF_FLAGS=--record writes the
-# whole runs' figures to runs/signoff.csv.
+# For the base and then the final revision: both levels from the RTL to GDS,
+# the whole sign-off run of each, then the project's own checks. Every step
+# runs even when one before it fails, and the failed steps are listed at the
+# end. SIGNOFF_FLAGS=--record writes the whole runs' figures to
+# runs/signoff.csv; SIGNOFF_REVISIONS=base runs one revision.
+SIGNOFF_REVISIONS ?= base drop
 SIGNOFF_STEPS := lane-layout signoff-lane top-layout signoff-top scan-sim-lane scan-sim-top flat-timing \
-  targets-lane targets-top reset-x
+  targets-lane targets-top loop-latency reset-x
 .PHONY: signoff lane-layout top-layout
 lane-layout: gds-lane routed-views-lane pictures-lane
 top-layout: gds-top balance-top pictures-top
 signoff:
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	for rev in $(SIGNOFF_REVISIONS); do \
+	  for step in $(SIGNOFF_STEPS); do \
+	    echo "signoff: $$rev $$step"; \
+	    $(MAKE) --no-print-directory REV=$$rev $$step || failed="$$failed $$rev:$$step"; \
+	  done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
@@ -353,7 +415,14 @@ signoff:
 # from a clean build.
 ci:
 	$(MAKE) --no-print-directory clean
-	$(MAKE) --no-print-directory -j 4 ci-flow function-trfe_lane function-trfe ci-small
+	$(MAKE) --no-print-directory -j 5 ci-flow function-trfe_lane function-trfe ci-small ci-drop
+
+# The final revision's lock, design and bench checks at both levels, and its
+# model's tests, on the patched copy.
+.PHONY: ci-drop
+ci-drop:
+	$(MAKE) --no-print-directory REV=drop FUNCTION_CHECKS=lock,design,bench FUNCTION_THREADS_trfe=3 \
+	  function-trfe_lane function-trfe model-test
 
 ci-small: model-test elaborate macro-bench reset-x
 

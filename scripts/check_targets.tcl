@@ -1,14 +1,37 @@
 # Targets of a routed level that the sign-off command does not measure (exit 1 on a miss, 2 if it cannot run)
 
 set level $::env(LEVEL)
+set revision [expr {[info exists ::env(REV)] ? $::env(REV) : "base"}]
 
-# targets of the specification, by level
+# targets of the specification, by level and revision
 set targets {
-  trfe_lane {
+  trfe_lane-base {
     utilization 50.0
     slvt_share 25.0
   }
-  trfe {
+  trfe_lane-drop {
+    utilization 54.0
+    slvt_share 25.0
+  }
+  trfe-base {
+    pins {
+      adc_* west
+      clk west
+      det_* east
+      apb_* south
+      pclk south
+      presetn south
+      rst_n south
+      scan_* south
+      test_mode south
+    }
+    lane_master trfe_lane
+    channel_limit 12.0
+    keepouts {{northwest 35.0 35.0}}
+    slvt_share 25.0
+    ir_drop_total 3.0
+  }
+  trfe-drop {
     pins {
       adc_* west
       clk west
@@ -38,10 +61,10 @@ proc cannot {what} {
   exit 2
 }
 
-if {![dict exists $targets $level]} {
-  cannot "no targets are known for $level"
+if {![dict exists $targets $level-$revision]} {
+  cannot "no targets are known for $level in the $revision revision"
 }
-set target [dict get $targets $level]
+set target [dict get $targets $level-$revision]
 set needed {LAYOUT SYNTH REPORT THREADS}
 if {[dict exists $target lane_master]} {
   lappend needed LANE_VIEWS LANE_REPORT
