@@ -1,5 +1,4 @@
-# hand-off views of a routed level in one mode: the constraints as the timer
-# reads them and, in the functional mode, the extracted parasitics
+# hand-off constraints of a routed level in one mode, as the timer reads them
 
 source flow/load.tcl
 set ::clock_tree_built 1
@@ -11,9 +10,4 @@ file mkdir $out
 # The project's SDC sources the sign-off command's helper for the port
 # budgets. The written copy holds their values instead, so it reads alone.
 write_sdc -digits 3 $out/$level.$mode.sdc
-
-if {$mode eq "func"} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out/$level.spef
-}
 puts "handoff: $level $mode written to $out"
