@@ -25,8 +25,16 @@ $(STAMPS)/trfe_lane.route: $(LANE)/global_route.odb $(LANE)/global_route.guide f
 $(LANE)/route.odb $(LANE)/route.def &: $(STAMPS)/trfe_lane.route
 	$(call layout,route,trfe_lane,$(LANE_SDC),,)
 
-$(STAMPS)/trfe_lane.finish: $(LANE)/route.odb flow/finish.tcl $(LANE_LAYOUT) FORCE
+# The final revision closes its last electrical misses by an ECO on the
+# routed database, and finishes from that.
+$(STAMPS)/trfe_lane.eco: $(LANE)/route.odb flow/eco_repair.tcl $(LANE_MODES) FORCE
 	$(call stamp,$(PNR_VERSION))
+$(LANE)/eco.odb $(LANE)/eco.def &: $(STAMPS)/trfe_lane.eco
+	$(call layout,eco_repair,trfe_lane,$(LANE_SDC),,)
+
+$(STAMPS)/trfe_lane.finish: $(LANE)/$(ROUTED_STAGE).odb flow/finish.tcl $(LANE_LAYOUT) FORCE
+	$(call stamp,$(PNR_VERSION))
+$(LANE)/final.odb $(LANE)/final.def $(LANE)/final.v $(LANE)/final_views.txt &: export ROUTED_STAGE := $(ROUTED_STAGE)
 $(LANE)/final.odb $(LANE)/final.def $(LANE)/final.v $(LANE)/final_views.txt &: $(STAMPS)/trfe_lane.finish
 	$(call layout,finish,trfe_lane,$(LANE_SDC),,)
 

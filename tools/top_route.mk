@@ -56,8 +56,17 @@ $(TOP_LANE_GDS): $(STAMPS)/trfe.lane_gds
 	$(KLAYOUT) -zz -r flow/lane_gds.py -rd lane=$(LANE_GDS_FILE) -rd out=$@ > $(TOP)/reports/lane_gds.log 2>&1 \
 	  || { tail -20 $(TOP)/reports/lane_gds.log; exit 1; }
 
-$(STAMPS)/trfe.finish: $(TOP)/route.odb flow/finish.tcl $(TOP_MODES) FORCE
+# The final revision closes its last electrical misses by an ECO on the
+# routed database, and finishes from that.
+$(STAMPS)/trfe.eco: $(TOP)/route.odb flow/eco_repair.tcl $(TOP_MODES) FORCE
+	$(call stamp,$(PNR_VERSION) $(TOP_LANE_VIEWS))
+$(TOP)/eco.odb $(TOP)/eco.def &: export LANE_VIEWS := $(TOP_LANE_VIEWS)
+$(TOP)/eco.odb $(TOP)/eco.def &: $(STAMPS)/trfe.eco
+	$(call top_routed,eco_repair)
+
+$(STAMPS)/trfe.finish: $(TOP)/$(ROUTED_STAGE).odb flow/finish.tcl $(TOP_MODES) FORCE
 	$(call stamp,$(PNR_VERSION) $(TOP_LANE_VIEWS) $(TOP_LANE_GDS))
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final_views.txt &: export ROUTED_STAGE := $(ROUTED_STAGE)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final_views.txt &: export LANE_VIEWS := $(TOP_LANE_VIEWS)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final_views.txt &: export LANE_GDS := $(TOP_LANE_GDS)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final_views.txt &: $(STAMPS)/trfe.finish
