@@ -16,10 +16,12 @@ ifeq ($(REV),base)
 BUILD := build
 SRC :=
 CONFIG_SUFFIX :=
+ROUTED_STAGE := route
 else ifeq ($(REV),drop)
 BUILD := build/drop
 SRC := $(BUILD)/src/
 CONFIG_SUFFIX := _drop
+ROUTED_STAGE := eco
 FROZEN := build
 else
 $(error REV is base or drop, not $(REV))

@@ -1,7 +1,7 @@
 # finish: final checks of the routed lane, its database, DEF and netlist
 
 source flow/load.tcl
-read_stage route
+read_stage [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "route"}]
 set reports $build/reports
 
 check_placement -verbose

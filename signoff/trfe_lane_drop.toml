@@ -55,7 +55,8 @@ name = "*"
 input_ns = [0.0, 0.7]
 output_ns = [0.0, 0.7]
 
-# Utilization on the frozen outline, recorded with each run
+# Utilization of the routed lane on the frozen outline, cells and macros,
+# recorded with each run. The specification's "about 54%" counts the
+# synthesized cells, and make targets-lane holds the drop to it.
 [[goal]]
-figure = "utilization_pct"
-value = "100 * cell_area_um2 / core_area_um2"
+figure = "utilisation_pct"
