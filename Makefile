@@ -42,8 +42,9 @@ include tools/top.mk
 all: lane top
 
 # The drop's sources: a fresh copy of the base's, patched, with the paths
-# in its design files pointing into the copy. Make reads the copy's design
-# files, so it builds the copy before anything else.
+# in its design files and its bench's case folder pointing into the copy.
+# Make reads the copy's design files, so it builds the copy before anything
+# else.
 ifeq ($(REV),drop)
 ECO_SOURCES := $(shell find rtl tb model tests designs -type f ! -path '*/__pycache__/*')
 $(SRC)sources.mk: eco/drop.patch $(ECO_SOURCES)
@@ -52,6 +53,8 @@ $(SRC)sources.mk: eco/drop.patch $(ECO_SOURCES)
 	cp -r rtl tb model tests designs $(SRC)
 	patch -p1 -s -d $(SRC) < eco/drop.patch
 	sed -i 's#"\(rtl\|tb\|model\|tests\)/#"$(SRC)\1/#' $(SRC)designs/*.json
+	sed -i 's#"tests/cases/"#"$(SRC)tests/cases/"#' $(SRC)tb/trfe_tb.sv
+	grep -q '"$(SRC)tests/cases/"' $(SRC)tb/trfe_tb.sv
 	echo "# sources of the final revision, patched from the base's" > $@
 include $(SRC)sources.mk
 endif

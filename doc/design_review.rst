@@ -6,7 +6,9 @@ requirements and the plan, and who worked concrete cases through it. Each
 finding below was shown with a failing case, and the specification
 (:doc:`plan`) carries the fix. Rows P1 to P4 were found while the
 specification's stage timing was written, and had the same treatment. Rows R17
-and R18 came from a later review of the plan. The last column names the test
+and R18 came from a later review of the plan. Rows D1 to D7 came from the
+review of the final revision's plan, by a reader who had only the
+requirements and the plan. The last column names the test
 or run that covers the row, and says where it has not run yet.
 
 .. list-table::
@@ -154,8 +156,8 @@ or run that covers the row, and says where it has not run yet.
      - Each lane's term is the error sign times ``sign(x^2 - θ)``, with
        ``θ`` per reader in ``ASYM_THRESH`` at the median of ``x^2`` (81 for
        our channel).
-     - model test ``Asymmetry``; testbench case of the drop (the drop is not
-       built yet)
+     - model tests ``Asymmetry`` and ``AsymmetryLoop``; bench run
+       ``asymmetry`` of the drop
    * - R18
      - The top's drop check is allowed 2% and feeds all six lanes through M6
        and M7, but a lane's timing view carries no power. Loaded with its
@@ -169,6 +171,71 @@ or run that covers the row, and says where it has not run yet.
        target check adds the lane's drop to the top's against 3%.
      - whole sign-off run of ``trfe`` (each lane counted at its 19.2 mW);
        ``make targets-top``
+   * - D1
+     - The drop corrects all twelve samples in every lane, 72 units in all.
+       A unit of the exact formula costs about 200 cells, so the stage alone
+       adds 2,700 to 3,700 cells a lane, the lane grows by 15 to 20% against
+       the requirements' "about 8%", and the lanes land at 56 to 60% of the
+       frozen outline against "about 54%".
+     - serious
+     - Kept in the lanes (R9): it keeps the sample bus and the frozen pins,
+       and puts the growth where the requirements put it. About twenty
+       forms of the unit were tried, each checked against the formula over
+       every input, and the best (the square split as ``16u + v`` with the
+       small multiples shared by the six samples) still costs about 200
+       cells. The size is restated as measured, and the utilization target
+       is reported as missed with this cause.
+     - drop lane synthesis (18,804 cells against 16,184); ``make REV=drop
+       targets-lane``
+   * - D2
+     - With ``a = 127`` the correction is not monotonic: ``x = -32`` gives 0
+       and ``x = -16`` gives -8, so sample order reverses for ``a >= 66``
+       and ``a <= -75``.
+     - minor
+     - ``G`` is held within -16384 and 16383, so ``a`` stays within -64 to
+       63, one and a half times the largest asymmetry expected.
+     - model tests ``Correction`` and ``AsymmetryRegisters``; bench run
+       ``asym_writes``
+   * - D3
+     - With a negative main tap the error sign is inverted, ``S`` stays
+       positive and ``G`` runs to its limit.
+     - minor
+     - Not changed in the logic: the update is specified for a positive main
+       tap, as after reset, and ``ASYM_EN`` must be set only while it is
+       positive. The specification says so.
+     - none; a restriction on software, stated in the specification
+   * - D4
+     - "Every output of the drop equals the base's one cycle earlier" fails
+       at a core reset, which clears an output that the base still shows,
+       and for APB responses, which are not delayed.
+     - minor
+     - The claim is limited to ``det_*`` outside the edge where a core reset
+       takes effect.
+     - every base bench run played on the drop with the base's cases, one
+       cycle later; model test ``Revision``
+   * - D5
+     - An APB write of ``G``, ``STEP`` or ``ASYM_EN`` that lands in the
+       cycle of an update had no stated outcome.
+     - minor
+     - The write wins, and the next update adds to the written value. The
+       other asymmetry registers take effect from the next term or
+       correction.
+     - bench run ``asym_writes``; model test ``AsymmetryRegisters``
+   * - D6
+     - "Past 0.08" cannot happen in the design, where ``a`` stops at its
+       limit.
+     - minor
+     - The figure is stated as the behavioural model's, which has no limit.
+     - model test ``Asymmetry``
+   * - D7
+     - "Returned beat of a reader" can be read as counting only a running
+       reader's beats, which pairs a restarted reader with beats from before
+       its stop.
+     - minor
+     - A returned beat is every issued beat, for both readers, whether or
+       not they run.
+     - model test ``AsymmetryPairing``; bench runs ``asymmetry`` and
+       ``asym_reset``
    * - P1
      - With three beats a word, a beat's read meets the write of a later beat
        to the same word in one cycle whatever the write delay, once bubbles

@@ -152,6 +152,36 @@ command's count of markers beyond a stock block's. Area is the cell count.
      - 23 edges over reduced capacity, none short of tracks
      - 0
      - 13,308 after synthesis, 20,241 placed
+   * - :doc:`010 <010_base_rebuilt>`
+     - ``1c73ee7``
+     - lane
+     - SIGNOFF PASS
+     - +38.6 (SS)
+     - 0
+     - +10.5 (FF)
+     - 5 edges over reduced capacity, none short of tracks
+     - 0
+     - 16,181 after synthesis, 18,029 placed
+   * - :doc:`010 <010_base_rebuilt>`
+     - ``1c73ee7``
+     - top
+     - SIGNOFF PASS
+     - +36.5 (SS)
+     - 0
+     - +2.3 (FF)
+     - 5 edges over reduced capacity, none short of tracks
+     - 0
+     - 13,308 after synthesis, 20,250 placed
+   * - :doc:`011 <011_drop_first_signoff>`
+     - ``47ec604``, drop
+     - lane
+     - sign-off, failed on electrical, bench
+     - +44.1 (SS)
+     - 0
+     - +10.0 (FF)
+     - 4 edges over reduced capacity, none short of tracks
+     - 0
+     - 18,801 after synthesis
 
 Run 004 changed only the top's grid; its figures are static drop estimates and
 stand in the record. The lane's figures in the CI of ``e16055e`` equal those
