@@ -572,10 +572,14 @@ The planned sizes are corrected by the first synthesis. The specification
 estimated about 27,000 cells a lane and 14,000 at the top at 12 taps. At 14
 taps, the largest legal count, the lane synthesized to 16,184 cells
 (``runs/002_equalizer_taps.rst``) and the top to 13,308 (run 009), so the
-planned size is about 16,200 cells a lane and 110,000 in all, and about
-18,000 a lane once the drop's correction is added. No logic is added to reach the earlier estimate.
-The drop is placed in the frozen outline, where the lanes' utilization rises
-from 50% to about 54%.
+planned size is about 16,200 cells a lane and 110,000 in all. No logic is
+added to reach the earlier estimate. The drop was planned at about 8% more,
+about 17,500 cells a lane. Its exact correction units cost about 200 cells
+each, twelve to a lane, so the drop's lane synthesizes to 18,801 cells (16%
+more) and its top to 15,066, about 128,000 in all (run 011). In the frozen
+outline the lane's synthesized cells and macros take 56.6% of its core
+against the specification's "about 54%", a miss that is listed with its
+cause (review row D1).
 
 Port budgets
 ~~~~~~~~~~~~

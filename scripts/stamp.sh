@@ -5,14 +5,17 @@
 # only when one of them differs, so make redoes a stage on new content and
 # never on a new date alone.
 
+set -o pipefail
 stamp=$1
 settings=$2
 shift 2
 
 mkdir -p "$(dirname "$stamp")"
+# The inputs are hashed in a fixed order, so that a change in the order of
+# make's prerequisites alone redoes nothing.
 {
   echo "settings  $settings"
-  sha256sum -- "$@"
+  sha256sum -- "$@" | sort -k 2
 } > "$stamp.new" || { rm -f "$stamp.new"; exit 1; }
 
 if cmp -s "$stamp.new" "$stamp"; then
