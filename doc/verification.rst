@@ -383,9 +383,24 @@ a new lobe beside it.
 Final revision
 --------------
 
-The asymmetry correction of the final revision is not built yet, so its
-cases have not run. They are written into the testbench and the model with
-the drop.
+The final revision's model, cases and testbench are part of
+``eco/drop.patch``, and run on the patched copy in ``build/drop/src``.
+``make REV=drop function-trfe`` runs the sign-off command's checks there.
+
+The model builds the drop as revision 1 (``TrfeModel(revision=1)``): the
+correction at capture with the ``G`` and ``c`` that the top held after the
+previous edge, the extra lane stage and issue register, the four-entry
+history of returned beats, ``S`` and ``G`` at their edges with ``G`` held
+within its limits, the new registers, and an APB write that wins over an
+update in the same cycle. Revision 0 is unchanged, and the base's eight cases
+regenerate byte for byte.
+
+Every base case runs on the drop from the base's own files, with the
+asymmetry registers at reset and every output compared one cycle later. At
+the two records of ``reset_core`` whose later edge falls into the core reset
+the bench expects every valid low, as :doc:`plan` states. ``ID`` reads
+revision 1, and the base cases' refused accesses to 0x030 to 0x03C are
+written, read back and restored instead. Three cases are the drop's own:
 
 .. list-table::
    :header-rows: 1
@@ -394,16 +409,59 @@ the drop.
      - Check
      - Review row
    * - ``asymmetry``
-     - a symmetric head with ``c`` one LSB above the channel's offset on
-       reader A and one LSB below on reader B, where the model's ``a`` must
-       stay within a few steps of zero; then an asymmetry of 0.01 with exact
-       ``c`` on both readers, where it must converge to 0.01. The outputs
-       are compared with the model bit for bit throughout
-     - R17
-   * - ``registers``
-     - ``ASYM_THRESH`` at its reset value 81 in both fields, every writable
-       bit, and unmapped in the base revision
-     -
+     - register reset values; a head with an asymmetry of +0.01 on reader A
+       and -0.008 on reader B and offsets that ``c`` removes exactly, where
+       ``G`` adapts from zero (``STEP`` 6, then 2); a symmetric head with
+       ``c`` one LSB off on each reader, where ``a`` stays near zero; the
+       pairing with ``MAIN_TAP`` at several values, tap 5 beyond the tap
+       count, ``θ`` at 0 and above the largest ``r^2``; ``G`` driven to both
+       limits at ``STEP`` 7 and a written value beyond them; corrections at
+       the extremes of ``a``, ``c`` and ``x`` with adaptation off. Outputs
+       and registers are compared with the model bit for bit throughout
+     - R17, D2, D7
+   * - ``asym_writes``
+     - writes of ``G``, ``c`` and ``θ`` while both readers run and both gains
+       adapt, so that an update meets the write. The edge at which the core
+       takes a write is not known in advance, so the case holds the outputs
+       for each of 56 landing edges (``variants.hex``), and the bench keeps
+       the one that matches every record and lands between the transfer's
+       setup edge and its end
+     - D5
+   * - ``asym_reset``
+     - a core reset with ``adc_valid`` high during adaptation, a core reset
+       during bubbles and adaptation from an empty history, and APB resets
+       during adaptation, each followed by an access in the first cycle after
+       it ends
+     - D7
+
+The model's own tests gained ``Correction`` (the formula over every ``x``
+and ``a`` and several ``c``, its extremes and saturation, the correction as
+the equalizer sees it), ``Revision`` (every base case replayed at revision 1
+one cycle later), ``AsymmetryRegisters`` (fields, limits, core reset, the
+write-wins rule), ``AsymmetryPairing`` (each ``S`` against a direct sum for
+``MAIN_TAP`` 0, 3, 5, 13, 14 and 15 with random bubbles) and
+``AsymmetryLoop`` (in the cycle-accurate model ``a`` converges to 0.01 and
+-0.008 within 0.002, a one-LSB offset keeps ``|a|`` below 0.003, and with
+``θ = 0`` the offset drives it past 0.006). The behavioural ``Asymmetry``
+tests pair the raw sample, and the design pairs the corrected one. Run on the
+corrected sample, the behavioural offset test reads 0.00106 against its bound
+of 0.001, so it was kept on the raw sample, and ``AsymmetryLoop`` covers the
+design's rule.
+
+Each new check was seen to fail: twelve faults planted in the drop's RTL (the
+write losing to the update, ``c`` or ``G`` a cycle late, ``θ`` shared
+between readers, the history kept through reset, ``G`` read sign-extended,
+rounding, the limit, the fallback tap, the reset value of ``STEP``, the ID)
+and four in the bench were all caught.
+
+On the drop the sign-off's coverage and mutant checks gave lines and
+branches of 99.7% and 99.5% at the top and 99.7% and 99.3% at the lane,
+and mutants caught of 27 of 30 and 18 of 20 at the top and 29 of 30 and
+17 of 20 at the lane, as in the base. One survivor is new: the test pin of
+lane 1's correction clock gate inverted. In the functional mode that only
+opens the gate in every cycle, so the corrected samples are also taken in
+bubbles, which nothing reads. It is invisible at the ports, and only the
+scan shift simulation drives that pin.
 
 Scan shift
 ----------
