@@ -182,6 +182,26 @@ command's count of markers beyond a stock block's. Area is the cell count.
      - 4 edges over reduced capacity, none short of tracks
      - 0
      - 18,801 after synthesis
+   * - :doc:`012 <012_drop_signoff>`
+     - ``38a8590``, drop
+     - lane
+     - SIGNOFF PASS
+     - +44.1 (SS)
+     - 0
+     - +10.0 (FF)
+     - 4 edges over reduced capacity, none short of tracks
+     - 0
+     - 18,801 after synthesis, 20,968 placed
+   * - :doc:`012 <012_drop_signoff>`
+     - ``38a8590``, drop
+     - top
+     - SIGNOFF PASS
+     - +26.6 (SS)
+     - 0
+     - +8.4 (FF)
+     - 11 edges over reduced capacity, none short of tracks
+     - 0
+     - 15,060 after synthesis, 20,962 placed
 
 Run 004 changed only the top's grid; its figures are static drop estimates and
 stand in the record. The lane's figures in the CI of ``e16055e`` equal those
