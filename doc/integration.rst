@@ -1,12 +1,19 @@
 Integration
 ===========
 
-The block is handed to chip integration as a hard macro. ``make handoff``
-writes its views to ``build/handoff``, one folder a level. Its ports and
-registers are specified in :doc:`interface`.
+The block is handed to chip integration as a hard macro, in two revisions
+that share one outline and one pin placement. The base revision serves the
+current heads. The final revision adds the asymmetry correction that the next
+head generation needs (:doc:`plan`, "Asymmetry correction"). Either one drops
+into the same place on the chip. Its ports and registers are specified in
+:doc:`interface`.
 
 Views
 -----
+
+``make handoff`` writes the base's views to ``build/handoff`` and ``make
+REV=drop handoff`` the final revision's to ``build/drop/handoff``, one folder
+a level:
 
 .. list-table::
    :header-rows: 1
@@ -15,22 +22,34 @@ Views
      - Contents
    * - ``trfe.gds``
      - the routed top with the six routed lanes merged in
+   * - ``trfe.lef``
+     - the block's abstract: outline, pins on their layers, and obstructions
+       on M1 to M7 (the keep-out on every layer)
+   * - ``trfe_SS.lib``, ``trfe_TT.lib``, ``trfe_FF.lib``
+     - the block's timing views, one corner a session, from the functional
+       constraints without input drivers, with each lane's routed view of the
+       same corner inside
    * - ``trfe.v``
      - the routed top's netlist, without fill and taps; the lanes are
        instances of ``trfe_lane``
-   * - ``trfe.spef``
-     - the top's extracted parasitics, the lanes left out
+   * - ``trfe_SS.spef``, ``trfe_TT.spef``, ``trfe_FF.spef``
+     - the top's extracted parasitics by corner, the lanes left out
    * - ``trfe.func.sdc``, ``trfe.shift.sdc``
      - the constraints of each mode as the timer reads them
    * - ``trfe_lane/*``
-     - the lane's GDS, netlist, SPEF and constraints, its abstract
-       (``trfe_lane.lef``) and its timing views at SS, TT and FF
+     - the lane's GDS, netlist, SPEF by corner and constraints by mode, its
+       abstract (``trfe_lane.lef``) and its timing views at SS, TT and FF
 
-Chip timing runs flat: the top's netlist and SPEF with the lane's netlist
-and SPEF under each ``u_laneN`` (``read_spef -path``), as
-``scripts/flat_timing.tcl`` does. The lane's Liberty views were written one
-corner a session from constraints without input drivers, so they serve where
-the lanes are timed by their views alone.
+``make pin-compare`` compares the two revisions pin by pin: the name,
+direction, layer, shape and place of every pin in each level's routed DEF
+and abstract, and the lanes' pins as the top reads them. It writes
+``build/handoff/pin_compare.rst`` and fails on any difference.
+
+Chip timing can take the block's views, or run flat: the top's netlist and
+SPEF with the lane's netlist and SPEF under each ``u_laneN``
+(``read_spef -path``), as ``scripts/flat_timing.tcl`` does. The timing views
+were written one corner a session from constraints without input drivers, so
+that a fast view never carries slow delays.
 
 Outline and pins
 ----------------
@@ -49,9 +68,11 @@ Power
 ``VDD`` and ``VSS`` are the block's M7 straps, 0.544 um wide at a pitch of
 10.8 um, which are also its supply pins. The chip grid joins every strap
 from M8. Inside the block the static drop at the workload's power
-(118.1 mW at TT, each lane at its own 19.2 mW) is 0.33% in a lane and 0.33%
-from the M7 pins to the lanes' pins, 0.66% together, against the
-specification's 3% a rail. The analysis takes the M7 pins as ideal, so the
+(118.1 mW at TT in the base, each lane at its own 19.2 mW) is 0.33% in a
+lane and 0.33% from the M7 pins to the lanes' pins, 0.66% together, against
+the specification's 3% a rail. The final revision draws 120.4 mW (lanes at
+19.5 mW), with 0.33%, 0.34% and 0.66%. These are the figures that the chip's
+own drop to the M7 pins comes on top of. The analysis takes the M7 pins as ideal, so the
 drop of the chip grid above them comes on top.
 
 Clocks and resets
@@ -78,21 +99,85 @@ output, so a chain inverts when it holds an odd number of flops.
 
    * - Chains
      - Clock
-     - Flops in each
-     - Inverting
+     - Flops in each, base
+     - Flops in each, final revision
    * - 0 to 11, two through each lane
      - ``clk``
      - 1040
-     - no
+     - 1095
    * - 12 and 14
      - ``clk``
      - 781
-     - yes
+     - 898
    * - 13
      - ``clk``
      - 782
-     - no
+     - 899
    * - 15
      - ``pclk``
      - 80
-     - no
+     - 81
+
+Revisions
+---------
+
+The two revisions have the same outline, the same pins on the same layers in
+the same places, and the same supply straps, so the chip needs no change
+between them. ``make pin-compare`` found no difference at either level, nor
+among the lanes' pins as the top sees them (``runs/012_drop_signoff.rst``).
+What changes is inside:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base revision
+     - Final revision
+   * - Asymmetry correction
+     - none; the lanes' ``asym_*`` pins are tied off and unread
+     - ``x + a x^2 - c`` on every sample, ``a`` adapted at the top
+   * - Registers 0x030 to 0x03C
+     - unmapped, ``apb_pslverr``
+     - ``ASYM_THRESH``, ``ASYM_GAIN_A``, ``ASYM_GAIN_B``, ``ASYM_CFG``
+   * - ``ID`` revision field
+     - 0
+     - 1
+   * - Latency from ``adc_*`` to ``det_*``
+     - as the stage table gives
+     - one cycle more; the phase loop stays at 12 cycles
+   * - Power at the TT workload
+     - 118.1 mW
+     - 120.4 mW
+   * - Scan chain lengths
+     - see Test
+     - see Test
+
+The pictures below are the hand-off's (``make pictures-handoff``): the cell
+area over the free row area in each bin of the placed and routed layout, with
+the macros and pins outlined, and the global route's demand over the adjusted
+tracks in each gcell, with the router's own over-capacity gcells marked. The
+base's come from the layouts of run 010, the final revision's from those of
+run 012.
+
+.. image:: images/trfe_base_density.png
+   :alt: cell density of the base revision's top level
+
+.. image:: images/trfe_drop_density.png
+   :alt: cell density of the final revision's top level
+
+.. image:: images/trfe_lane_base_density.png
+   :alt: cell density of the base revision's lane
+
+.. image:: images/trfe_lane_drop_density.png
+   :alt: cell density of the final revision's lane
+
+.. image:: images/trfe_base_congestion.png
+   :alt: global route congestion of the base revision's top level
+
+.. image:: images/trfe_drop_congestion.png
+   :alt: global route congestion of the final revision's top level
+
+The band between the lane rows carries most of the top's demand in both
+revisions, as the floorplan intends, and the final revision's lanes are
+denser (56.6% of their core in synthesized cells and macros against 49.9%)
+without a congested gcell of their own.
