@@ -149,5 +149,12 @@ content stamps changed their format in this session. Every stage gave the
 same result, and the target checks confirm that each sign-off report is of
 the final DEF on disk (``same DEF``).
 
-Not run here: the DRC draws beyond the default one, and ``signoff run
---release``.
+The DRC check reads a draw of windows. On the same GDS of each level one more
+draw (``--only drc --seed 1``) found nothing either:
+
+.. code-block:: text
+
+   trfe_lane-drop, seed 1:  PASS  drc  3 of 3 items passed, 692 s
+   trfe-drop, seed 1:       PASS  drc  3 of 3 items passed, 1508 s
+
+Not run here: ``signoff run --release``.
