@@ -202,6 +202,26 @@ command's count of markers beyond a stock block's. Area is the cell count.
      - 11 edges over reduced capacity, none short of tracks
      - 0
      - 15,060 after synthesis, 20,962 placed
+   * - :doc:`013 <013_signoff_both>`
+     - ``af3af0f``, base
+     - lane and top
+     - SIGNOFF PASS
+     - +38.6, +36.9 (SS)
+     - 0
+     - +10.5, +10.3 (FF)
+     - as run 009
+     - 0
+     - 16,181 and 13,308 after synthesis
+   * - :doc:`013 <013_signoff_both>`
+     - ``af3af0f``, drop
+     - lane and top
+     - SIGNOFF PASS
+     - +44.1, +26.6 (SS)
+     - 0
+     - +10.0, +8.4 (FF)
+     - as run 012
+     - 0
+     - 18,801 and 15,060 after synthesis
 
 Run 004 changed only the top's grid; its figures are static drop estimates and
 stand in the record. The lane's figures in the CI of ``e16055e`` equal those
