@@ -5,6 +5,9 @@ SHELL := /bin/bash
 # CI shares 15 cores: six for the flow, three and six for the function checks.
 THREADS ?= 6
 SIGNOFF := signoff
+# A whole sign-off run has the machine to itself in make signoff. The lane's
+# run gave the same figures with 6 and 12 cores, in 21 and 11 minutes.
+SIGNOFF_THREADS ?= 12
 
 # Revision: the frozen base, or the final revision (drop). The drop is
 # eco/drop.patch on a copy of the base's RTL, model, bench and cases in
@@ -395,13 +398,15 @@ pin-compare:
 
 # Sign-off
 # For the base and then the final revision: both levels from the RTL to GDS,
-# the whole sign-off run of each, then the project's own checks. Every step
-# runs even when one before it fails, and the failed steps are listed at the
-# end. SIGNOFF_FLAGS=--record writes the whole runs' figures to
-# runs/signoff.csv; SIGNOFF_REVISIONS=base runs one revision.
+# the whole sign-off run of each, the project's own checks and the hand-off
+# views; with both revisions, the pin comparison between them last. Every
+# step runs even when one before it fails, and the failed steps are listed at
+# the end. SIGNOFF_FLAGS=--record writes the whole runs' figures to
+# runs/signoff.csv, SIGNOFF_FLAGS=--release applies the release bars to each
+# whole run; SIGNOFF_REVISIONS=base runs one revision.
 SIGNOFF_REVISIONS ?= base drop
 SIGNOFF_STEPS := lane-layout signoff-lane top-layout signoff-top scan-sim-lane scan-sim-top flat-timing \
-  targets-lane targets-top loop-latency reset-x
+  targets-lane targets-top loop-latency reset-x handoff
 .PHONY: signoff lane-layout top-layout
 lane-layout: gds-lane routed-views-lane pictures-lane
 top-layout: gds-top balance-top pictures-top
@@ -413,6 +418,10 @@ signoff:
 	    $(MAKE) --no-print-directory REV=$$rev $$step || failed="$$failed $$rev:$$step"; \
 	  done; \
 	done; \
+	case " $(SIGNOFF_REVISIONS) " in *" base "*" drop "*) \
+	  echo "signoff: both pin-compare"; \
+	  $(MAKE) --no-print-directory pin-compare || failed="$$failed both:pin-compare";; \
+	esac; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
