@@ -92,7 +92,7 @@ $(ROUTED_VIEWS)/trfe_lane_FF.lib: $(STAMPS)/trfe_lane_routed_views.FF
 # Whole sign-off run of the routed lane; it empties its own folder.
 signoff-lane: $(LANE)/final.def $(LANE)/final.gds
 	mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run signoff/trfe_lane$(CONFIG_SUFFIX).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/trfe_lane.full \
+	$(SIGNOFF) run signoff/trfe_lane$(CONFIG_SUFFIX).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/trfe_lane.full \
 	  2>&1 | tee $(BUILD)/signoff/trfe_lane.full.log; test $${PIPESTATUS[0]} -eq 0
 
 cts-lane: $(LANE)/cts.odb

@@ -109,7 +109,7 @@ $(TOP)/global_route_congestion.csv: $(STAMPS)/trfe.congestion
 # Whole sign-off run of the routed top; it empties its own folder.
 signoff-top: $(TOP)/final.def $(TOP)/final.gds
 	mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run signoff/trfe$(CONFIG_SUFFIX).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/trfe.full \
+	$(SIGNOFF) run signoff/trfe$(CONFIG_SUFFIX).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/trfe.full \
 	  2>&1 | tee $(BUILD)/signoff/trfe.full.log; test $${PIPESTATUS[0]} -eq 0
 
 cts-top: $(TOP)/cts.odb
