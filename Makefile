@@ -418,10 +418,10 @@ signoff:
 	    $(MAKE) --no-print-directory REV=$$rev $$step || failed="$$failed $$rev:$$step"; \
 	  done; \
 	done; \
-	case " $(SIGNOFF_REVISIONS) " in *" base "*" drop "*) \
+	if [ -n "$(filter base,$(SIGNOFF_REVISIONS))" ] && [ -n "$(filter drop,$(SIGNOFF_REVISIONS))" ]; then \
 	  echo "signoff: both pin-compare"; \
-	  $(MAKE) --no-print-directory pin-compare || failed="$$failed both:pin-compare";; \
-	esac; \
+	  $(MAKE) --no-print-directory pin-compare || failed="$$failed both:pin-compare"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
