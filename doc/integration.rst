@@ -124,7 +124,8 @@ Revisions
 The two revisions have the same outline, the same pins on the same layers in
 the same places, and the same supply straps, so the chip needs no change
 between them. ``make pin-compare`` found no difference at either level, nor
-among the lanes' pins as the top sees them (``runs/012_drop_signoff.rst``).
+among the lanes' pins as the top sees them (``runs/012_drop_signoff.rst``,
+and again on the release's layouts in ``runs/014_release.rst``).
 What changes is inside:
 
 .. list-table::
@@ -155,9 +156,9 @@ What changes is inside:
 The pictures below are the hand-off's (``make pictures-handoff``): the cell
 area over the free row area in each bin of the placed and routed layout, with
 the macros and pins outlined, and the global route's demand over the adjusted
-tracks in each gcell, with the router's own over-capacity gcells marked. The
-base's come from the layouts of run 010, the final revision's from those of
-run 012.
+tracks in each gcell, with the router's own over-capacity gcells marked. All
+come from the layouts of the release run, run 014 at commit ``ade0b11``; the
+final revision's equal those drawn from run 012.
 
 .. image:: images/trfe_base_density.png
    :alt: cell density of the base revision's top level
