@@ -157,8 +157,9 @@ The pictures below are the hand-off's (``make pictures-handoff``): the cell
 area over the free row area in each bin of the placed and routed layout, with
 the macros and pins outlined, and the global route's demand over the adjusted
 tracks in each gcell, with the router's own over-capacity gcells marked. All
-come from the layouts of the release run, run 014 at commit ``ade0b11``; the
-final revision's equal those drawn from run 012.
+come from the layouts of run 014 at commit ``ade0b11``, which equal those of
+the release run 015 at ``846af8b``; the final revision's equal those drawn
+from run 012.
 
 .. image:: images/trfe_base_density.png
    :alt: cell density of the base revision's top level

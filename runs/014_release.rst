@@ -1,8 +1,9 @@
-Release 1.0: both revisions rebuilt and signed off with the release bars
-=========================================================================
+First release run: both revisions rebuilt and signed off with the release bars
+================================================================================
 
-The release commit is ``ade0b11``. ``make signoff SIGNOFF_FLAGS=--release``
-ran on a clean checkout of it with an empty build folder, as CI calls things
+The first release run was at commit ``ade0b11`` (run 015 repeated it on the
+release commit, ``846af8b``). ``make signoff SIGNOFF_FLAGS=--release`` ran on
+a clean checkout of ``ade0b11`` with an empty build folder, as CI calls things
 (``env -i`` with only ``PATH``, an empty ``HOME``, ``FLOW_HOME``,
 ``PDK_ROOT`` and ``PYTHON_EXE``). It built the base from the RTL to GDS at
 both levels, then patched the final revision into ``build/drop/src`` and laid
@@ -168,3 +169,6 @@ no marker beyond a stock block's rules:
 
 Draws may overlap, and which windows they share was not counted, so the
 windows that no draw took are not known; those are unchecked.
+
+Run 015 repeated this make on ``846af8b``, whose ``make signoff`` runs the
+pin comparison itself. That commit is the release.

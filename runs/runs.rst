@@ -242,6 +242,26 @@ command's count of markers beyond a stock block's. Area is the cell count.
      - 4 and 11 edges over reduced capacity, none short of tracks
      - 0
      - 18,801 and 15,060 after synthesis
+   * - :doc:`015 <015_release>`
+     - ``846af8b``, base
+     - lane and top
+     - SIGNOFF PASS with the release bars
+     - +38.6, +36.9 (SS)
+     - 0
+     - +10.5, +10.3 (FF)
+     - as run 014
+     - 0
+     - 16,181 and 13,308 after synthesis
+   * - :doc:`015 <015_release>`
+     - ``846af8b``, drop
+     - lane and top
+     - SIGNOFF PASS with the release bars
+     - +44.1, +26.6 (SS)
+     - 0
+     - +10.0, +8.4 (FF)
+     - as run 014
+     - 0
+     - 18,801 and 15,060 after synthesis
 
 Run 004 changed only the top's grid; its figures are static drop estimates and
 stand in the record. The lane's figures in the CI of ``e16055e`` equal those
