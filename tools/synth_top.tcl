@@ -22,6 +22,12 @@ set_keep_registers
 read_rtl -top trfe -include rtl -blackbox trfe_lane {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
+# A revision's settings may ask synthesis to aim beyond the layout's late
+# derate, as the lane's synthesis does.
+if {$::env(AIM_DERATE) ne ""} {
+  set_timing_derate -late $::env(AIM_DERATE) -cell_delay
+}
+
 synthesize -effort high -stages $out/synth_stages
 
 # reports and netlist
