@@ -20,12 +20,17 @@ BUILD := build
 SRC :=
 CONFIG_SUFFIX :=
 ROUTED_STAGE := route
+TOP_AIM_DERATE :=
 else ifeq ($(REV),drop)
 BUILD := build/drop
 SRC := $(BUILD)/src/
 CONFIG_SUFFIX := _drop
 ROUTED_STAGE := eco
 FROZEN := build
+# The drop's top met the clock in synthesis with nothing to spare, and its
+# layout then leaned on SLVT beyond the specification's share. Its synthesis
+# aims 5% beyond the layout's late derate, as the lane's does.
+TOP_AIM_DERATE := 1.10
 else
 $(error REV is base or drop, not $(REV))
 endif
@@ -211,9 +216,9 @@ top_layout = $(call layout,$(1),trfe,$(TOP_SDC),$(VIEWS)/trfe_lane_SS.lib,$(LANE
 
 $(STAMPS)/trfe.synth: $(TOP_RTL) $(call with_sourced,$(TOP_SDC)) tools/synth_top.tcl flow/asap7.tcl \
   $(VIEWS)/trfe_lane_SS.lib $(LANE_LEF) FORCE
-	$(call stamp,$(SYNTH_VERSION) $(TOP_RTL))
+	$(call stamp,$(SYNTH_VERSION) $(TOP_RTL) $(TOP_AIM_DERATE))
 $(TOP)/synth.v: $(STAMPS)/trfe.synth
-	$(call synthesize_top,$(TOP),$(TOP_RTL),$(TOP_SDC),$(VIEWS)/trfe_lane_SS.lib,$(LANE_LEF))
+	$(call synthesize_top,$(TOP),$(TOP_RTL),$(TOP_SDC),$(VIEWS)/trfe_lane_SS.lib,$(LANE_LEF),$(TOP_AIM_DERATE))
 
 ifeq ($(REV),base)
 $(STAMPS)/trfe.floorplan: $(TOP)/synth.v flow/top_floorplan.tcl flow/top_straps.tcl $(TOP_LAYOUT) $(LANE_LEF) FORCE

@@ -8,7 +8,8 @@ finding below was shown with a failing case, and the specification
 specification's stage timing was written, and had the same treatment. Rows R17
 and R18 came from a later review of the plan. Rows D1 to D7 came from the
 review of the final revision's plan, by a reader who had only the
-requirements and the plan. The last column names the test
+requirements and the plan, and rows D8 to D11 from the same kind of review
+of release 1.1's change to the correction. The last column names the test
 or run that covers the row, and says where it has not run yet.
 
 .. list-table::
@@ -236,6 +237,42 @@ or run that covers the row, and says where it has not run yet.
        not they run.
      - model test ``AsymmetryPairing``; bench runs ``asymmetry`` and
        ``asym_reset``
+   * - D8
+     - The lane of release 1.1 reads bits 6:0 of ``asym_a_gain`` and
+       ``asym_b_gain``. A fault that inverts bit 7 at the top changes no
+       output, so no test can find it, and a fault of the top's limit that
+       let 64 through (``G`` = 0x4000) would reach the lanes as -64.
+     - minor
+     - Kept: the top is the one place that holds ``a``
+       within -64 to 63, and a second limit in every lane would cost six
+       copies and hide a fault of the first. The two bits are listed as
+       unread in the lane's sign-off configuration. A written ``G`` of
+       0x4000 and 0xBFFF is corrected with 63 and -64 in the bench, where a
+       faulty limit gives a sign flip.
+     - bench run ``asymmetry`` (gains 0x4000 and 0xBFFF); the lane's
+       ``structure`` check
+   * - D9
+     - The plan's sizes still gave the final revision's lane as 18,801 cells
+       at 56.6%, beside the claim that the change saves a fifth of the
+       lane's added area.
+     - minor
+     - The sizes and row D1 give release 1.1's figures.
+     - ``runs/016_area_recovery.rst``; ``make REV=drop targets-lane``
+   * - D10
+     - With ``a = 63``, ``c = 0`` and ``x = 19`` the corrected sample is 25
+       under release 1.0 and 24 under release 1.1, and both read revision 1
+       in ``ID``.
+     - minor
+     - Release 1.1's final revision replaces release 1.0's, which is
+       withdrawn. The revision code stays 1, because the bench plays the
+       base's cases on the drop one cycle later per revision step.
+     - the README's release notes
+   * - D11
+     - The plan named one pair as the worst error of ``q``, where four
+       pairs reach 0.641: ``a = -64`` with ``x`` = -19, -13, 13 and 19.
+     - minor
+     - The plan names all four.
+     - model test ``Correction``
    * - P1
      - With three beats a word, a beat's read meets the write of a later beat
        to the same word in one cycle whatever the write delay, once bubbles

@@ -193,7 +193,7 @@ Addresses are byte addresses. Reads of unused bits return 0.
      - ``ASYM_GAIN_A``
      - rw
      - final revision only: [15:0] gain accumulator ``G`` of reader A,
-       signed (0); the lanes use ``G >>> 8``
+       signed (0); the lanes use ``G >>> 8`` held within -64 to 63
    * - 0x038
      - ``ASYM_GAIN_B``
      - rw
@@ -221,8 +221,10 @@ Addresses are byte addresses. Reads of unused bits return 0.
 In the base revision the addresses 0x030 to 0x03C are unmapped. Reads of
 ``ASYM_GAIN_A`` and ``ASYM_GAIN_B`` return ``G`` in bits 15:0, not sign
 extended. A write of ``G`` is taken as written. A value outside -16384 to
-16383 stands until the next update brings it back within that range, and
-gives a gain outside -64 to 63 meanwhile, so software should not write one.
+16383 stands until the next update brings it back within that range. Until
+then the lanes correct with ``a = 63`` above that range and ``a = -64`` below
+it, the same as at the nearest limit. For example, a write of 0x7F00 reads
+back as 0x7F00 and gives the lanes 63.
 
 Bank window: address bit 8 selects the reader (0 for A), bits 7:3 the phase
 and bit 2 the half. Half 0 holds ``c0`` in bits 9:0 and ``c1`` in bits 19:10,
@@ -348,7 +350,9 @@ cycle.
      - in
      - 8, 8, 6, 6
      - gain ``a`` and offset ``c`` of the asymmetry correction; unread in
-       the base
+       the base. The top drives ``a`` within -64 to 63, so bit 7 of each
+       gain only repeats bit 6 and the final revision's lane leaves it
+       unread
    * - ``asym_a_term``, ``asym_b_term``
      - out
      - 4 each

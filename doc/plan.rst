@@ -216,9 +216,20 @@ on what they filter. The base revision has the lane pins for the correction
 For a raw sample ``x`` of one reader, with that reader's gain ``a`` and
 offset ``c``:
 
-| ``p = a * x * x``
-| ``q = (p + 2048) >>> 12``
+| ``u = (x * x) >> 4``
+| ``q = (a * u + 128) >>> 8``
 | ``x' = sat_6(x + q - c)``
+
+The square loses its four low bits before the product. ``q`` then lies within
+0.641 of ``a*x^2/4096``, against 0.5 for the rounded product of the whole
+square, and differs from that rounded value by one in 196 of the 8,192 pairs
+of ``a`` and ``x``. For example, ``a = 63`` and ``x = 19`` give ``u = 22`` and
+``q = 5``, where ``63*361/4096 = 5.55`` would round to 6. The largest error
+comes at ``a = -64`` with ``x`` at 13 or 19 of either sign (``x = 19`` gives
+``q = -5`` against -5.64). The bits cost a
+fifth of the lane's added area (``runs/016_area_recovery.rst``), and the
+error they leave is far below the sample's own LSB, so the adaptation of
+``a`` takes it up.
 
 .. list-table::
    :header-rows: 1
@@ -229,12 +240,12 @@ offset ``c``:
      - 6-bit signed
    * - gain ``a`` (lane pins ``asym_a_gain``, ``asym_b_gain``)
      - 8-bit signed, 4096 is 1.0; the top drives -64 to 63 (-0.0156 to
-       +0.0154)
+       +0.0154), so the lane reads bits 6:0 only
    * - offset ``c`` (lane pins ``asym_a_dc``, ``asym_b_dc``)
      - 6-bit signed, in sample units
    * - gain accumulator ``G`` (top)
-     - 16-bit signed, 1048576 is 1.0, held between -16384 and 16383;
-       ``a = G >>> 8``
+     - 16-bit signed, 1048576 is 1.0, held between -16384 and 16383 by the
+       update; ``a = clamp(G >>> 8, -64, 63)``
    * - term magnitude ``r`` (lane pins ``asym_a_term``, ``asym_b_term``)
      - 4-bit unsigned, ``min(|x'|, 15)``
 
@@ -243,7 +254,9 @@ produces the base's ``det_*`` outputs, one cycle later. ``a`` is held within
 -64 to 63 because the correction stops being monotonic beyond that: with
 ``a = 127``, ``x = -32`` would become 0 and ``x = -16`` would become -8. The
 range is still one and a half times the largest asymmetry we expect (about
-0.01).
+0.01). The update keeps ``G`` within its limits, and the top also limits the
+gain that it drives, so that a ``G`` written outside them still gives the
+lanes 63 or -64.
 
 The gain is adapted at the top by sign-sign LMS, per reader. The error sign
 of a bit is paired with the sample that the adaptation pairs with it for tap

@@ -35,6 +35,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched on the placed database"
 
+# The top holds the asymmetry gain within -64 to 63, so the top bit of each
+# gain pin only repeats its sign and the lane reads bits 6:0.
+[[allow]]
+what = "unread_input"
+names = ["asym_a_gain[7]", "asym_b_gain[7]"]
+reason = "the top drives the gain a within -64 to 63, so bit 7 equals bit 6 and the lane reads bits 6:0"
+
 # Power from the bench's workload in the functional mode.
 [power]
 mode = "func"
