@@ -35,17 +35,48 @@ global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# Release 1.1 keeps the final revision's slack at sign-off at least at
+# release 1.0's. The lane's latest paths run through the correction stage,
+# and this extraction reads them about 7 ps below the sign-off, so the lane
+# gets 40 ps of setup margin here, without new SLVT cells. Spare slack then
+# goes back into smaller cells. The top's closest hold ends are the APB
+# inputs at the fast corner, which get 10 ps.
+set eco_setup_margin [dict get {trfe_lane 40 trfe 0} $level]
+set eco_hold_margin [dict get {trfe_lane 0 trfe 10} $level]
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
+if {$eco_setup_margin > 0} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_vt_swap
+  repair_timing -recover_power 100 -setup_margin $eco_setup_margin
+}
+if {$eco_hold_margin > 0} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
+
+# A threshold swap keeps the cell's outline, pins and wires, so only new
+# and resized cells move and get new wires.
 set changed {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
+  set master [[$inst getMaster] getName]
+  if {[dict exists $masters $name]} {
+    set before [dict get $masters $name]
+    if {$before eq $master} {
+      continue
+    }
+    if {[regsub {_(R|L|SL)$} $before {}] eq [regsub {_(R|L|SL)$} $master {}]} {
+      incr swapped
+      continue
     }
   }
+  lappend changed $inst
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
 }
-puts "eco: [llength $changed] cells added or resized"
+puts "eco: [llength $changed] cells added or resized, $swapped threshold swaps"
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
