@@ -180,21 +180,25 @@ or run that covers the row, and says where it has not run yet.
        frozen outline against "about 54%".
      - serious
      - Kept in the lanes (R9): it keeps the sample bus and the frozen pins,
-       and puts the growth where the requirements put it. About twenty
-       forms of the unit were tried, each checked against the formula over
-       every input, and the best (the square split as ``16u + v`` with the
-       small multiples shared by the six samples) still costs about 200
-       cells. The size is restated as measured, and the utilization target
-       is reported as missed with this cause.
-     - drop lane synthesis (18,804 cells against 16,184); ``make REV=drop
-       targets-lane``
+       and puts the growth where the requirements put it. In release 1.0
+       about twenty exact forms of the unit were tried, and the best (the
+       square split as ``16u + v`` with the small multiples shared by the
+       six samples) still cost about 200 cells, so the target was missed.
+       Release 1.1 specifies the square without its four low bits, which
+       leaves ``q`` within 0.641 of the exact value, and reads seven bits of
+       the gain. A unit then costs about 150 cells and the lane lands at
+       54.7%.
+     - ``runs/016_area_recovery.rst`` (17,996 cells against 16,184);
+       ``make REV=drop targets-lane``
    * - D2
      - With ``a = 127`` the correction is not monotonic: ``x = -32`` gives 0
        and ``x = -16`` gives -8, so sample order reverses for ``a >= 66``
        and ``a <= -75``.
      - minor
      - ``G`` is held within -16384 and 16383, so ``a`` stays within -64 to
-       63, one and a half times the largest asymmetry expected.
+       63, one and a half times the largest asymmetry expected. From
+       release 1.1 the top also limits the gain that it drives, so a ``G``
+       written beyond the limits gives 63 or -64.
      - model tests ``Correction`` and ``AsymmetryRegisters``; bench run
        ``asym_writes``
    * - D3

@@ -587,12 +587,14 @@ taps, the largest legal count, the lane synthesized to 16,184 cells
 (``runs/002_equalizer_taps.rst``) and the top to 13,308 (run 009), so the
 planned size is about 16,200 cells a lane and 110,000 in all. No logic is
 added to reach the earlier estimate. The drop was planned at about 8% more,
-about 17,500 cells a lane. Its exact correction units cost about 200 cells
-each, twelve to a lane, so the drop's lane synthesizes to 18,801 cells (16%
-more) and its top to 15,066, about 128,000 in all (run 011). In the frozen
-outline the lane's synthesized cells and macros take 56.6% of its core
-against the specification's "about 54%", a miss that is listed with its
-cause (review row D1).
+about 17,500 cells a lane. In release 1.0 its exact correction units cost
+about 200 cells each, twelve to a lane, so its lane synthesized to 18,801
+cells (16% more) and filled 56.6% of the frozen core against the
+specification's "about 54%" (review row D1). Release 1.1 drops the square's
+four low bits before the product and reads seven bits of the gain, which
+takes a unit to about 150 cells (``runs/016_area_recovery.rst``). The drop's
+lane now synthesizes to 17,996 cells (11% more) and takes 54.7% of its core,
+and its top to 15,015, about 123,000 in all.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -416,9 +416,11 @@ written, read back and restored instead. Three cases are the drop's own:
        pairing with ``MAIN_TAP`` at several values, tap 5 beyond the tap
        count, ``θ`` at 0 and above the largest ``r^2``; ``G`` driven to both
        limits at ``STEP`` 7 and a written value beyond them; corrections at
-       the extremes of ``a``, ``c`` and ``x`` with adaptation off. Outputs
+       the extremes of ``a``, ``c`` and ``x`` with adaptation off, with
+       written gains far beyond the limits and just beyond them (0x4000 and
+       0xBFFF). Outputs
        and registers are compared with the model bit for bit throughout
-     - R17, D2, D7
+     - R17, D2, D7, D8
    * - ``asym_writes``
      - writes of ``G``, ``c`` and ``θ`` while both readers run and both gains
        adapt, so that an update meets the write. The edge at which the core
@@ -462,6 +464,129 @@ lane 1's correction clock gate inverted. In the functional mode that only
 opens the gate in every cycle, so the corrected samples are also taken in
 bubbles, which nothing reads. It is invisible at the ports, and only the
 scan shift simulation drives that pin.
+
+Correction of release 1.1
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.1 of the final revision corrects each raw sample as
+``x' = sat6(x + q - c)`` with ``q = (a * floor(x*x/16) + 128) >> 8`` and
+``a = G >>> 8`` held within -64 to 63. The lane drops the four low bits of
+``x*x`` before the product, so ``q`` now lies within 41/64 LSB of
+``a*x*x/4096`` (0.5 LSB with the full square). Against the old rounding
+``(a*x*x + 2048) >> 12``, ``q`` moves by one LSB in 196 of the 8,192 pairs
+of ``a`` and ``x``, and never where ``|a|`` is below 14. The update still
+holds ``G`` within -16384 to 16383, so the limit on ``a`` acts only on a
+value that software wrote beyond it. Such a ``G`` reads back as written and
+stands until the next update adds to it, while the lanes take 63 or -64.
+The limit matters because the lanes keep seven bits of ``a``, and without
+it 0x4000 would reach them as -64 and 0xBFFF as 63.
+
+The model applies the limit in ``lane_gain()`` and the new rounding in
+``quadratic_term()``, and ``correct()`` uses both. In ``Correction`` the
+formula is compared with an exact rational form for every ``a`` from -64 to
+63, every ``c`` and every ``x``. The tests also check the 41/64 bound and the
+196 moved pairs, and the lanes' ``a`` for every 16-bit ``G``. The written
+values 0x7FFF, 0x8000, 0x4000 and 0xBFFF are checked over the whole ramp and
+through capture, and ``AsymmetryRegisters`` checks that they stand until the
+update. With +127 in place of +128 in the rounding, six tests failed. A
+missing limit, a limit of 64 and ``a`` cut to seven bits each failed four.
+The model tests now take about 30 seconds.
+
+The extremes part of ``asymmetry`` gained a fourth pair of written gains,
+0x4000 on reader A and 0xBFFF on reader B with ``c = 0``, just beyond the
+update's limits. Every earlier write, read and comparison is kept. In the
+model, lanes that took ``a`` as 64 and -65 there would change 51 checked
+records of the new segment, and lanes that cut ``a`` to seven bits would
+change 58. The three cases of the drop were written again, and the base's
+eight cases are unchanged byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Records before
+     - Records after
+     - Lines changed
+   * - ``asymmetry``
+     - 3,389
+     - 3,518
+     - ``seq.txt`` 39 changed and 4 added, ``traffic.hex`` 2,505 changed and
+       129 added
+   * - ``asym_writes``
+     - 1,984
+     - 1,984
+     - ``seq.txt`` 9, ``traffic.hex`` 306 and ``variants.hex`` 15,919
+       changed
+   * - ``asym_reset``
+     - 2,014
+     - 2,014
+     - ``seq.txt`` 25 and ``traffic.hex`` 861 changed
+
+The adaptation changes little. The table gives ``G/2^20``, the coefficient of
+``x^2``, before and after the change. The case figures are the values read
+back by the case, and the ``AsymmetryLoop`` means are over the last six of
+its twelve readings, one every 100 beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Figure
+     - Reader A before
+     - Reader A after
+     - Reader B before
+     - Reader B after
+   * - ``asymmetry``, gain adapted from zero (head 0.01 and -0.008)
+     - after 600 beats at ``STEP`` 6
+     - 0.01025
+     - 0.01050
+     - -0.00757
+     - -0.00873
+   * - same
+     - after 400 more at ``STEP`` 2
+     - 0.00996
+     - 0.01022
+     - -0.00748
+     - -0.00833
+   * - ``asymmetry``, symmetric head with ``c`` one LSB off
+     - largest magnitude over 800 beats
+     - 0.00078
+     - 0.00072
+     - 0.00159
+     - 0.00093
+   * - ``AsymmetryLoop``, head 0.01 and -0.008
+     - mean
+     - 0.00830
+     - 0.00841
+     - -0.00706
+     - -0.00731
+   * - ``AsymmetryLoop``, offset of one LSB, ``θ = 81``
+     - largest magnitude
+     - 0.00249
+     - 0.00249
+     - 0.00111
+     - 0.00111
+   * - ``AsymmetryLoop``, offset of one LSB, ``θ = 0``
+     - mean
+     - -0.00998
+     - -0.01003
+     - 0.00822
+     - 0.00840
+
+The largest change is 0.0012, on reader B after the first 600 beats. With
+``θ = 81`` the residual offset keeps ``a`` within ±10, and both formulas
+agree for every ``|a|`` below 14, so that ``AsymmetryLoop`` run is unchanged
+to the last bit. No test bounds the change itself. The bounds that the tests
+assert are unchanged, and both models meet them:
+
+- ``G/2^20`` within 0.003 of the head's asymmetry in the case, and within
+  0.002 in ``AsymmetryLoop``
+- ``|G/2^20|`` below 0.003 with ``c`` one LSB off and ``θ = 81``
+- ``|G/2^20|`` beyond 0.006 with ``θ = 0``
+
+The behavioural ``Asymmetry`` tests do not use the correction. On the
+patched copy the bench passed all eleven runs at both levels against the
+new RTL.
 
 Scan shift
 ----------

@@ -262,6 +262,26 @@ command's count of markers beyond a stock block's. Area is the cell count.
      - as run 014
      - 0
      - 18,801 and 15,060 after synthesis
+   * - :doc:`016 <016_area_recovery>`
+     - ``cffa003``, drop
+     - lane, three attempts
+     - placement
+     - +22.9, +16.2, +13.2 (placed, ideal clocks)
+     - 0
+     - 
+     - not routed
+     - not routed
+     - 18,808, 19,191 and 17,996 after synthesis
+   * - :doc:`016 <016_area_recovery>`
+     - ``cffa003``, drop
+     - lane and top
+     - SIGNOFF PASS, recorded
+     - +46.9, +39.1 (SS)
+     - 0
+     - +10.9, +13.6 (FF)
+     - 5 and 25 edges over reduced capacity, none short of tracks
+     - 0
+     - 17,996 and 15,015 after synthesis
 
 Run 004 changed only the top's grid; its figures are static drop estimates and
 stand in the record. The lane's figures in the CI of ``e16055e`` equal those
