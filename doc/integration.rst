@@ -71,7 +71,7 @@ from M8. Inside the block the static drop at the workload's power
 (118.1 mW at TT in the base, each lane at its own 19.2 mW) is 0.33% in a
 lane and 0.33% from the M7 pins to the lanes' pins, 0.66% together, against
 the specification's 3% a rail. The final revision draws 120.4 mW (lanes at
-19.5 mW), with 0.33%, 0.34% and 0.66%. These are the figures that the chip's
+19.5 mW), with 0.33%, 0.34% and 0.66%, in release 1.1 as in release 1.0. These are the figures that the chip's
 own drop to the M7 pins comes on top of. The analysis takes the M7 pins as ideal, so the
 drop of the chip grid above them comes on top.
 
@@ -104,7 +104,7 @@ output, so a chain inverts when it holds an odd number of flops.
    * - 0 to 11, two through each lane
      - ``clk``
      - 1040
-     - 1095
+     - 1094
    * - 12 and 14
      - ``clk``
      - 781
@@ -136,7 +136,12 @@ What changes is inside:
      - Final revision
    * - Asymmetry correction
      - none; the lanes' ``asym_*`` pins are tied off and unread
-     - ``x + a x^2 - c`` on every sample, ``a`` adapted at the top
+     - ``x + a x^2 - c`` on every sample, ``a`` adapted at the top; from
+       release 1.1 the square loses its four low bits before the product
+   * - Lane gain pins ``asym_a_gain``, ``asym_b_gain``
+     - unread
+     - bits 6:0 read; the top drives -64 to 63, so bit 7 repeats bit 6 and
+       is unread
    * - Registers 0x030 to 0x03C
      - unmapped, ``apb_pslverr``
      - ``ASYM_THRESH``, ``ASYM_GAIN_A``, ``ASYM_GAIN_B``, ``ASYM_CFG``
@@ -156,10 +161,10 @@ What changes is inside:
 The pictures below are the hand-off's (``make pictures-handoff``): the cell
 area over the free row area in each bin of the placed and routed layout, with
 the macros and pins outlined, and the global route's demand over the adjusted
-tracks in each gcell, with the router's own over-capacity gcells marked. All
-come from the layouts of run 014 at commit ``ade0b11``, which equal those of
-the release run 015 at ``846af8b``; the final revision's equal those drawn
-from run 012.
+tracks in each gcell, with the router's own over-capacity gcells marked. The
+base revision's come from the layouts of run 014 at commit ``ade0b11``,
+which equal those of the release runs 015 and 017, and the final
+revision's from the release run 017 at commit ``e4710eb``.
 
 .. image:: images/trfe_base_density.png
    :alt: cell density of the base revision's top level
@@ -181,5 +186,5 @@ from run 012.
 
 The band between the lane rows carries most of the top's demand in both
 revisions, as the floorplan intends, and the final revision's lanes are
-denser (56.6% of their core in synthesized cells and macros against 49.9%)
+denser (54.7% of their core in synthesized cells and macros against 49.9%)
 without a congested gcell of their own.

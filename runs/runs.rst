@@ -282,6 +282,26 @@ command's count of markers beyond a stock block's. Area is the cell count.
      - 5 and 25 edges over reduced capacity, none short of tracks
      - 0
      - 17,996 and 15,015 after synthesis
+   * - :doc:`017 <017_release>`
+     - ``e4710eb``, base
+     - lane and top
+     - SIGNOFF PASS with the release bars
+     - +38.6, +36.9 (SS)
+     - 0
+     - +10.5, +10.3 (FF)
+     - as run 014
+     - 0
+     - 16,181 and 13,308 after synthesis
+   * - :doc:`017 <017_release>`
+     - ``e4710eb``, drop
+     - lane and top
+     - SIGNOFF PASS with the release bars
+     - +46.9, +39.1 (SS)
+     - 0
+     - +10.9, +13.6 (FF)
+     - as run 016
+     - 0
+     - 17,996 and 15,015 after synthesis
 
 Run 004 changed only the top's grid; its figures are static drop estimates and
 stand in the record. The lane's figures in the CI of ``e16055e`` equal those
