@@ -164,7 +164,7 @@ the final revision's rows of ``runs/signoff.csv``. It ran twice.
 The first pass gave ``SIGNOFF PASS`` at both levels and every own check
 passed, but three figures fell behind release 1.0. The top's first global
 route had stopped the flow with 26.2% SLVT, because the top's synthesis,
-disturbed by the small change of its gain output, came out 203 cells smaller
+disturbed by the small change of its gain output, came out about 200 cells smaller
 and met the clock with nothing to spare (-4 ps by its estimate). Its
 synthesis now aims 5% beyond the layout's late derate, as the lane's does
 (``TOP_AIM_DERATE`` in the ``Makefile``, for the final revision only), which
