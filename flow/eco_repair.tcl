@@ -54,6 +54,17 @@ if {$eco_hold_margin > 0} {
   repair_timing -hold -hold_margin $eco_hold_margin
 }
 
+# The repairs find no threshold to give back at the lane, where synthesis
+# built the correction stage largely from SLVT cells: the stage goes back
+# to LVT cell by cell where the paths keep vt_recovery_floor of setup slack
+# (flow/vt_recovery.tcl). The lane's worst path reads about 42 ps here, so
+# a floor of 60 ps leaves it and the lane's sign-off slack as they were.
+set vt_recovery_floor [dict get {trfe_lane 60 trfe 0} $level]
+if {$vt_recovery_floor > 0} {
+  source flow/vt_recovery.tcl
+  vt_recovery $vt_recovery_floor
+}
+
 # A threshold swap keeps the cell's outline, pins and wires, so only new
 # and resized cells move and get new wires.
 set changed {}
