@@ -27,7 +27,7 @@ $(LANE)/route.odb $(LANE)/route.def &: $(STAMPS)/trfe_lane.route
 
 # The final revision closes its last electrical misses by an ECO on the
 # routed database, and finishes from that.
-$(STAMPS)/trfe_lane.eco: $(LANE)/route.odb flow/eco_repair.tcl tools/eco_hooks.tcl $(LANE_MODES) FORCE
+$(STAMPS)/trfe_lane.eco: $(LANE)/route.odb flow/eco_repair.tcl flow/vt_recovery.tcl tools/eco_hooks.tcl $(LANE_MODES) FORCE
 	$(call stamp,$(PNR_VERSION))
 $(LANE)/eco.odb $(LANE)/eco.def &: export PNR_HOOKS := tools/eco_hooks.tcl
 $(LANE)/eco.odb $(LANE)/eco.def &: $(STAMPS)/trfe_lane.eco
