@@ -70,8 +70,9 @@ Power
 from M8. Inside the block the static drop at the workload's power
 (118.1 mW at TT in the base, each lane at its own 19.2 mW) is 0.33% in a
 lane and 0.33% from the M7 pins to the lanes' pins, 0.66% together, against
-the specification's 3% a rail. The final revision draws 120.4 mW (lanes at
-19.5 mW), with 0.33%, 0.34% and 0.66%, in release 1.1 as in release 1.0. These are the figures that the chip's
+the specification's 3% a rail. The final revision draws 120.2 mW (lanes at
+19.4 mW) in release 1.1 and 120.4 mW in release 1.0, with 0.33%, 0.34% and
+0.66% in both. These are the figures that the chip's
 own drop to the M7 pins comes on top of. The analysis takes the M7 pins as ideal, so the
 drop of the chip grid above them comes on top.
 
@@ -153,7 +154,7 @@ What changes is inside:
      - one cycle more; the phase loop stays at 12 cycles
    * - Power at the TT workload
      - 118.1 mW
-     - 120.4 mW
+     - 120.2 mW
    * - Scan chain lengths
      - see Test
      - see Test
@@ -164,7 +165,11 @@ the macros and pins outlined, and the global route's demand over the adjusted
 tracks in each gcell, with the router's own over-capacity gcells marked. The
 base revision's come from the layouts of run 014 at commit ``ade0b11``,
 which equal those of the release runs 015 and 017, and the final
-revision's from the release run 017 at commit ``e4710eb``.
+revision's from run 018 at commit ``04a5b4b``. The final revision's
+``make REV=drop pictures-handoff`` stops before its lane's congestion
+picture, since that lane's global route ends with no over-capacity gcell
+and the router then writes no congestion report; its other pictures come
+from their own targets.
 
 .. image:: images/trfe_base_density.png
    :alt: cell density of the base revision's top level

@@ -302,6 +302,16 @@ command's count of markers beyond a stock block's. Area is the cell count.
      - as run 016
      - 0
      - 17,996 and 15,015 after synthesis
+   * - :doc:`018 <018_vt_recovery>`
+     - ``04a5b4b``, drop
+     - lane and top
+     - SIGNOFF PASS, recorded
+     - +46.6, +37.0 (SS)
+     - 0
+     - +11.0, +13.6 (FF)
+     - 0 and 17 edges over reduced capacity, none short of tracks
+     - 0
+     - 17,996 and 15,015 after synthesis; lane SLVT 6.8%
 
 Run 004 changed only the top's grid; its figures are static drop estimates and
 stand in the record. The lane's figures in the CI of ``e16055e`` equal those

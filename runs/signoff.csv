@@ -18,19 +18,19 @@ trfe-base,wire_length_um,251668
 trfe-drop,bench_samples_per_cycle,6
 trfe-drop,bench_window_end_ns,13982
 trfe-drop,bench_window_start_ns,10482
-trfe-drop,cell_area_um2,2912.53
+trfe-drop,cell_area_um2,2882.8
 trfe-drop,core_area_um2,44231.6
 trfe-drop,die_area_um2,44231.6
 trfe-drop,excepted_endpoints,3542
 trfe-drop,exceptions,12
-trfe-drop,hold_slack_ns,0.013556
+trfe-drop,hold_slack_ns,0.013592
 trfe-drop,max_delays_ns,11
 trfe-drop,period_ns,1
-trfe-drop,power_mw,120.427
-trfe-drop,setup_slack_ns,0.039053
+trfe-drop,power_mw,120.244
+trfe-drop,setup_slack_ns,0.036963
 trfe-drop,synth_cells,15015
 trfe-drop,timed_endpoints,14642
-trfe-drop,wire_length_um,284626
+trfe-drop,wire_length_um,282637
 trfe_lane-base,bench_samples_per_cycle,6
 trfe_lane-base,bench_window_end_ns,13982
 trfe_lane-base,bench_window_start_ns,10482
@@ -54,10 +54,10 @@ trfe_lane-drop,core_area_um2,4845.69
 trfe_lane-drop,die_area_um2,5152.92
 trfe_lane-drop,excepted_endpoints,0
 trfe_lane-drop,exceptions,4
-trfe_lane-drop,hold_slack_ns,0.010852
+trfe_lane-drop,hold_slack_ns,0.01101
 trfe_lane-drop,period_ns,1
-trfe_lane-drop,power_mw,19.4737
-trfe_lane-drop,setup_slack_ns,0.046895
+trfe_lane-drop,power_mw,19.4472
+trfe_lane-drop,setup_slack_ns,0.046624
 trfe_lane-drop,synth_cells,17996
 trfe_lane-drop,timed_endpoints,9442
-trfe_lane-drop,wire_length_um,87099.6
+trfe_lane-drop,wire_length_um,87126.5
