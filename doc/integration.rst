@@ -164,8 +164,9 @@ area over the free row area in each bin of the placed and routed layout, with
 the macros and pins outlined, and the global route's demand over the adjusted
 tracks in each gcell, with the router's own over-capacity gcells marked. The
 base revision's come from the layouts of run 014 at commit ``ade0b11``,
-which equal those of the release runs 015 and 017, and the final
-revision's from run 018 at commit ``04a5b4b``. The final revision's
+which equal those of the release runs 015, 017 and 019, and the final
+revision's from run 018 at commit ``04a5b4b``, whose layouts the release
+run 019 repeats byte for byte. The final revision's
 ``make REV=drop pictures-handoff`` stops before its lane's congestion
 picture, since that lane's global route ends with no over-capacity gcell
 and the router then writes no congestion report; its other pictures come

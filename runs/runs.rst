@@ -312,6 +312,26 @@ command's count of markers beyond a stock block's. Area is the cell count.
      - 0 and 17 edges over reduced capacity, none short of tracks
      - 0
      - 17,996 and 15,015 after synthesis; lane SLVT 6.8%
+   * - :doc:`019 <019_release>`
+     - ``13d9534``, base
+     - lane and top
+     - SIGNOFF PASS with the release bars
+     - +38.6, +36.9 (SS)
+     - 0
+     - +10.5, +10.3 (FF)
+     - as run 014
+     - 0
+     - 16,181 and 13,308 after synthesis
+   * - :doc:`019 <019_release>`
+     - ``13d9534``, drop
+     - lane and top
+     - SIGNOFF PASS with the release bars
+     - +46.6, +37.0 (SS)
+     - 0
+     - +11.0, +13.6 (FF)
+     - as run 018
+     - 0
+     - 17,996 and 15,015 after synthesis; lane SLVT 6.8%
 
 Run 004 changed only the top's grid; its figures are static drop estimates and
 stand in the record. The lane's figures in the CI of ``e16055e`` equal those
