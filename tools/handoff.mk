@@ -154,12 +154,38 @@ define density_picture
 	$(call map_picture,$(1),density,density)
 endef
 
+# laypnr writes a global route's congestion report only when the route ends
+# with gcell edges over their adjusted tracks, which it tells as GRT-9010, and
+# none after a route that ends clean, as the final revision's lane does.
+# Without the report, the level's route log must show the stage through to
+# its guides, each full route's final congestion table at 0 / 0 / 0, no
+# route that ended over capacity (GRT-9010), left overflow behind or kept
+# old markers (GRT-1279), no error and no report written; the map then says
+# that no gcell was over capacity (ROUTE_OVERFLOW=none). Anything else, a
+# missing log too, stops the picture.
+# $(call route_without_overflow,REPORT,LOG)
+define route_without_overflow
+	test -e $(1) || { \
+	  test -s $(2) || { echo "$(1) is missing, and so is the route's log $(2)"; exit 1; }; \
+	  grep -q '^wrote \S*/global_route\.guide ' $(2) || { echo "$(1) is missing, and $(2) shows no finished route"; exit 1; }; \
+	  ! grep -E 'GRT-9010|GRT-1279|tracks of overflow|^\[ERROR|^wrote \S*/global_route_congestion\.rpt ' $(2) \
+	    || { echo "$(1) is missing, but $(2) shows the lines above"; exit 1; }; \
+	  awk '/GRT-0096\] Final congestion report/ { table = 1 } \
+	    table && /^Total / { tables++; table = 0; if ($$(NF-4) == 0 && $$(NF-2) == 0 && $$NF == 0) clean++ } \
+	    END { exit !(tables && clean == tables) }' $(2) \
+	    || { echo "$(1) is missing, and $(2) holds no final congestion table or one over capacity"; exit 1; }; \
+	  echo "$(2): the global route ended with no gcell over capacity, so laypnr wrote no $(notdir $(1))"; \
+	}
+endef
+
 # The open router's map of the top had not finished after ten minutes, so
 # congestion comes from the global route's own guides and report.
-# $(call congestion_picture,LEVEL)
+# $(call congestion_picture,LEVEL,ROUTE_LOG)
 define congestion_picture
+	$(call route_without_overflow,$(BUILD)/$(1)/reports/global_route_congestion.rpt,$(BUILD)/$(1)/reports/$(2).log)
 	$(call handoff_run,$(PNR_SESSION),guide_congestion.tcl,$(1),congestion,SOURCE=$(BUILD)/$(1)/global_route.odb \
 	  GUIDES=$(BUILD)/$(1)/global_route.guide REPORT=$(BUILD)/$(1)/reports/global_route_congestion.rpt \
+	  ROUTE_OVERFLOW=$$(test -e $(BUILD)/$(1)/reports/global_route_congestion.rpt || echo none) \
 	  MAP=$(BUILD)/$(1)/handoff/congestion.csv OUTLINE=$(BUILD)/$(1)/handoff/congestion_outline.txt)
 	$(call map_picture,$(1),congestion,congestion)
 endef
@@ -177,16 +203,20 @@ $(HANDOFF_STAMPS)/trfe.density: $(TOP)/final.odb $(DENSITY_INPUTS) FORCE
 $(PICTURES)/trfe_$(REV)_density.png: $(HANDOFF_STAMPS)/trfe.density
 	$(call density_picture,trfe)
 
+# The report and the route's log are made with the route's database, which
+# stands for them when they are not there yet; the report may never be.
 $(HANDOFF_STAMPS)/trfe_lane.congestion: $(LANE)/global_route.odb $(LANE)/global_route.guide \
-  $(LANE)/reports/global_route_congestion.rpt $(CONGESTION_INPUTS) flow/trfe_lane.tcl FORCE
+  $(wildcard $(LANE)/reports/global_route_congestion.rpt $(LANE)/reports/global_route.log) \
+  $(CONGESTION_INPUTS) flow/trfe_lane.tcl FORCE
 	$(call stamp,$(PNR_VERSION) $(KLAYOUT_VERSION))
 $(PICTURES)/trfe_lane_$(REV)_congestion.png: $(HANDOFF_STAMPS)/trfe_lane.congestion
-	$(call congestion_picture,trfe_lane)
+	$(call congestion_picture,trfe_lane,global_route)
 
 $(HANDOFF_STAMPS)/trfe.congestion: $(TOP)/global_route.odb $(TOP)/global_route.guide \
-  $(TOP)/reports/global_route_congestion.rpt $(CONGESTION_INPUTS) flow/trfe.tcl FORCE
+  $(wildcard $(TOP)/reports/global_route_congestion.rpt $(TOP)/reports/top_global_route.log) \
+  $(CONGESTION_INPUTS) flow/trfe.tcl FORCE
 	$(call stamp,$(PNR_VERSION) $(KLAYOUT_VERSION))
 $(PICTURES)/trfe_$(REV)_congestion.png: $(HANDOFF_STAMPS)/trfe.congestion
-	$(call congestion_picture,trfe)
+	$(call congestion_picture,trfe,top_global_route)
 
 pictures-handoff: $(foreach level,trfe_lane trfe,$(foreach map,density congestion,$(PICTURES)/$(level)_$(REV)_$(map).png))
