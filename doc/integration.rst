@@ -166,11 +166,11 @@ tracks in each gcell, with the router's own over-capacity gcells marked. The
 base revision's come from the layouts of run 014 at commit ``ade0b11``,
 which equal those of the release runs 015, 017 and 019, and the final
 revision's from run 018 at commit ``04a5b4b``, whose layouts the release
-run 019 repeats byte for byte. The final revision's
-``make REV=drop pictures-handoff`` stops before its lane's congestion
-picture, since that lane's global route ends with no over-capacity gcell
-and the router then writes no congestion report; its other pictures come
-from their own targets.
+run 019 repeats byte for byte. The final revision's lane's global route
+ends with no over-capacity gcell, so the router writes no congestion report
+for it; its congestion picture then says that the router left no gcell over
+capacity, once the route's log shows that, and the target stops if the
+report is missing for any other reason.
 
 .. image:: images/trfe_base_density.png
    :alt: cell density of the base revision's top level

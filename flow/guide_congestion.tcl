@@ -186,22 +186,39 @@ for {set column 0} {$column < $columns} {incr column} {
 close $channel
 
 # outline, macros, keep-out and the gcells that the global route's own
-# report gives as over their adjusted capacity
+# report gives as over their adjusted capacity. The router writes no report
+# after a route that ends with no gcell over capacity: ROUTE_OVERFLOW=none
+# says that its log was read and showed that, and the outline then says so
+# for the picture. A report missing for any other reason stops the map.
 set channel [open $::env(OUTLINE) w]
 puts $channel "die [microns [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]"
 foreach shape $outline {
   puts $channel [string trim "[lindex $shape 0] [microns [lrange $shape 1 4]] [lindex $shape 5]"]
 }
-set report [open $::env(REPORT)]
+set overflow [expr {[info exists ::env(ROUTE_OVERFLOW)] ? $::env(ROUTE_OVERFLOW) : ""}]
 set markers 0
-while {[gets $report line] >= 0} {
-  if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-    puts $channel "marker $x0 $y0 $x1 $y1"
-    incr markers
+if {[file exists $::env(REPORT)]} {
+  if {$overflow eq "none"} {
+    error "guide congestion: ROUTE_OVERFLOW=none, but the router wrote the congestion report $::env(REPORT)"
   }
+  set report [open $::env(REPORT)]
+  while {[gets $report line] >= 0} {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      puts $channel "marker $x0 $y0 $x1 $y1"
+      incr markers
+    }
+  }
+  close $report
+  set source "in the report"
+} elseif {$overflow eq "none"} {
+  puts $channel "overflow none"
+  set source "as the route ended, by its log; the router wrote no report"
+} else {
+  close $channel
+  file delete $::env(OUTLINE)
+  error "guide congestion: the router's congestion report $::env(REPORT) is missing, and nothing says that the route ended with no gcell over capacity (ROUTE_OVERFLOW=none)"
 }
-close $report
 close $channel
 
-puts [format "guide congestion: %d gcells, %d at or over their adjusted tracks by the guides, %.0f%% at most; %d over capacity in the report" \
-  [expr {$columns * $rows}] $full $highest $markers]
+puts [format "guide congestion: %d gcells, %d at or over their adjusted tracks by the guides, %.0f%% at most; %d over capacity %s" \
+  [expr {$columns * $rows}] $full $highest $markers $source]

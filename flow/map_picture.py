@@ -64,9 +64,15 @@ def frame(box, width):
 
 shapes = {"die": [], "macro": [], "blockage": [], "pin": [], "marker": []}
 names = []
+# "overflow none": the route ended with no gcell over capacity, so the
+# router wrote no report of such gcells
+no_overflow = False
 with open(outline) as listing:
     for line in listing:
         kind_of_shape, *fields = line.split()
+        if kind_of_shape == "overflow" and fields == ["none"]:
+            no_overflow = True
+            continue
         if kind_of_shape not in shapes or len(fields) not in (4, 5):
             fail(f"{outline} has an unknown line: {line.strip()}")
         box = db.DBox(*(float(value) for value in fields[:4]))
@@ -131,6 +137,11 @@ if shapes["pin"]:
 if shapes["marker"]:
     notes.append("black squares: over capacity")
     notes.append("in the router's report")
+if no_overflow:
+    if shapes["marker"]:
+        fail(f"{outline} gives over-capacity gcells and none")
+    notes.append("the router left no gcell")
+    notes.append("over capacity")
 top_note = die.bottom + (len(bounds) + 0.3 + (len(notes) - 1) * 0.8) * step_height
 for number, note in enumerate(notes):
     text(note, legend_x, top_note - number * 0.8 * step_height, size * 0.7)
