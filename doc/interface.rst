@@ -147,7 +147,8 @@ Addresses are byte addresses. Reads of unused bits return 0.
    * - 0x004
      - ``ID``
      - ro
-     - [31:16] 0x5452, [15:8] ``EQ_TAPS``, [7:0] revision (0 base, 1 drop)
+     - [31:16] 0x5452, [15:8] ``EQ_TAPS``, [7:4] release level (0 release 1.1,
+       1 release 1.2), [3:0] revision (0 base, 1 drop)
    * - 0x008
      - ``PERIOD_A``
      - rw

@@ -202,6 +202,133 @@ reader A taps 0 to ``T-1``, then reader B. A change during a sweep starts a new
 sweep right after the current one's last copy. Each copy carries the master
 value of its own cycle. Between sweeps ``eqw_en`` is low.
 
+Delay hold
+~~~~~~~~~~
+
+Holding the main tap keeps the equalizer's delay only while the phase loop
+has no lasting phase error. A loop that tracks a slow change of the bit rate,
+or that pulls in a large offset with a weak integrator, runs with a small
+steady lag, because its integrator needs a steady input. Adaptation sees that
+lag in the slicer errors and moves the equalizer to take it up. The lag then
+returns and the equalizer moves on. In the model of release 1.1 the taps
+around the main tap build a new main lobe two taps away within about 20,000
+beats, under a ramp of the bit rate of 0.04% per 1,000 bits or with
+``KI`` = 12 and a 1000 ppm offset.
+
+From release 1.2 on, the loop takes the lag itself. The top measures how far
+adaptation has moved the equalizer since a reference point and adds half of
+that to the integrator's input, with the sign of a phase error that the move
+would have cancelled. The equalizer then moves only until this term gives the
+integrator the input that it needs, and stays there. The rule is always on while the reader's ``LMS_EN`` bit is set and ``MAIN_TAP``
+lies within the window, and has no register field of its own.
+
+The move is measured by the first moment of the lane copies about the main
+tap, with constant weights, against their sum:
+
+| ``M = sum over i = 0..T-1 of (i - c) * w_i``
+| ``S = sum over i = 0..T-1 of w_i``
+
+Weight at a higher tap delays the equalizer's output, so a delay of ``d``
+samples raises ``M`` by about ``d * S``. For the fitted taps ``S`` is about
+250. The top forms ``M`` and ``S`` during each sweep, one copy a cycle, and
+keeps for each reader a reference ``Mref_r``, a drift ``D_r`` and a request
+and an armed bit for a rebase:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Action
+   * - ``t+1``, after the copy of tap ``i`` of reader ``r`` leaves the
+       ``eqw_*`` outputs at edge ``t``
+     - the 18-bit ``M`` adds ``(i - c) * w_i`` and the 14-bit ``S`` adds
+       ``w_i``, both starting from 0 at tap 0; ``c`` is ``MAIN_TAP`` in that
+       cycle
+   * - the same edge, for ``i = T-1``
+     - with the sums that include tap ``T-1``: if a rebase is armed for
+       reader ``r``, ``Mref_r = M``, ``D_r = 0`` and the armed bit clears;
+       otherwise ``D_r = sat_12(Mref_r - M)`` if ``S >= 0``, or
+       ``sat_12(M - Mref_r)`` if ``S < 0``
+   * - the edge at which the copy of tap 0 of reader ``r`` leaves
+     - the armed bit takes the request bit, and the request bit takes only a
+       request of the cycle before this edge
+   * - every other edge
+     - the request bit of reader ``r`` sets on a request of the cycle before
+       the edge
+   * - core reset
+     - both request bits set, armed bits, ``Mref``, ``D``, ``M`` and ``S``
+       clear
+
+A rebase is requested for reader ``r`` by an APB write to one of its taps
+and, for both readers, by a change of ``MAIN_TAP`` against its value in the
+cycle before. A request raised while a reader's part of a sweep is under way
+therefore waits for that reader's next sweep, whose sums are all taken with
+one ``c``. The phase detector of reader ``r`` adds
+
+``f_r = D_r >>> 1`` while ``LMS_EN`` of the reader is set, its request and
+armed bits are clear and ``MAIN_TAP`` is below ``T``, and 0 otherwise,
+
+to the integrator's share of ``ted``, while ``prop`` keeps ``ted`` alone:
+
+| ``prop = ted >>> KP``
+| ``integ = sat_24(integ + (((ted + f_r) * 256) >>> KI))``
+
+``f_r`` is formed from registers, and the detector's registers at ``A+12``
+take ``ted + f_r`` as ``f_r`` stands in the cycle before. ``ted`` lies within
+8192 and ``f_r`` within 1024 in magnitude, so their sum still fits the 15-bit
+detector output.
+
+A loop that needs a steady integrator input ``x`` leaves the equalizer
+moved by about ``2 x / S`` samples. In the model a ramp of 0.04% per 1,000
+bits with ``KI`` = 7 needs ``x`` of about 2.5, a move of 0.02 samples. The
+term enters with the sign that makes it restoring: an equalizer that has
+advanced (``M`` fallen) gives a positive ``f_r``, which the integrator takes
+as early instants and answers by a longer period, as it would have answered
+the lag. With the opposite sign the term feeds the lag, and in the model the
+loop lost lock under the ramp. The term stays out of ``prop``, because a
+step of ``D_r`` at the end of a sweep then moves the period and not the
+phase. In model runs that are not kept in the repository, all or half of
+``D_r`` added to ``ted`` as a whole lost lock under the ramp, as the second
+loop through adaptation overshot, and a quarter lost lock in one falling ramp
+at 1.8 samples a bit and left an NCO offset near 0.25 samples with ``KI`` =
+12. Half of ``D_r`` on the integrator alone keeps lock in every run of
+:doc:`verification` (``MainTap``), over 200,000 beats at 1.8, 2.2 and 2.4
+samples a bit.
+
+The sign of ``S`` turns the term around for an equalizer of negative gain,
+whose moment moves the other way under a delay. ``M`` reaches at most
+512 x 119 in magnitude (``c`` = 15 at 14 taps), so ``Mref_r - M`` fits the
+18 bits, and ``|S|`` at most 14 x 512. ``D_r`` saturates at 2047, about eight
+samples of delay for the fitted taps, far beyond any move that the window
+can hold.
+
+A tap write or a new ``MAIN_TAP`` restarts the reference, so the hold never
+pulls towards an equalizer that software has replaced. Clearing ``LMS_EN``
+only gates the term: the taps cannot move by adaptation while it is clear,
+so ``Mref_r`` stays valid, and the hold resumes when it is set again. A
+reader without adaptation sees no change at all. Stopping a reader keeps
+``D_r``, so after a restart with adaptation on, the loop settles with the
+term that held the equalizer.
+
+The term comes from registers that change only at the end of a sweep, so the
+phase loop still closes in 12 cycles. It adds a second, slow loop through
+adaptation: the slicer errors, one round of at least 32 issues, the update
+and the sweep of ``2T`` copies. The cost is one 5 x 10-bit multiplier, an
+18-bit and a 14-bit adder shared by both readers, per reader an 18-bit
+reference, a 12-bit drift and two rebase bits, a 4-bit copy of ``MAIN_TAP``,
+and a 15-bit adder in each phase detector for the integrator's share: about
+100 flip-flops and a few hundred gates at the top, and nothing in the lanes.
+
+Two rules that stay inside the adaptation were weighed first. Projecting each
+update off the moment direction keeps ``M`` fixed, but the loop still needs
+its lag, and the update finds other shapes that move the equalizer without
+moving ``M``. In a model run of 60,000 beats at 2.2 samples a bit under the
+ramp, not kept in the repository, the largest tap still moved two taps
+away and the NCO's mean offset reached 0.9 samples. Giving the moment's
+change to the main tap's neighbours alone held ``M`` too, but drove the
+neighbours apart within a few rounds. Both treat the equalizer, while the
+cause is the loop's need for a steady input.
+
 Asymmetry correction (final revision)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
