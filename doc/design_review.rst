@@ -9,7 +9,11 @@ specification's stage timing was written, and had the same treatment. Rows R17
 and R18 came from a later review of the plan. Rows D1 to D7 came from the
 review of the final revision's plan, by a reader who had only the
 requirements and the plan, and rows D8 to D11 from the same kind of review
-of release 1.1's change to the correction. The last column names the test
+of release 1.1's change to the correction. Rows H1 to H9 came from the same
+kind of review of release 1.2's delay hold, made on the plan's first text of
+it before the change went into the design, and rows H10 to H12 from a
+second such reading of the revised text. The plan's present text carries
+their fixes. The last column names the test
 or run that covers the row, and says where it has not run yet.
 
 .. list-table::
@@ -47,12 +51,16 @@ or run that covers the row, and says where it has not run yet.
        window.
      - serious
      - Main tap held (``MAIN_TAP``), its two neighbours move by the mean of
-       their two updates. This holds the delay only while the loop has no
-       lasting phase lag: in the model the other taps build a new main lobe
+       their two updates. That held the delay only while the loop had no
+       lasting phase lag: in the model the other taps built a new main lobe
        two taps early under a slow frequency ramp or a large offset with
-       ``KI`` = 12, within about 20,000 beats. This weakness is open.
-     - model test of a long run with loop and adaptation on, and the same run
-       without the constraint showing the drift
+       ``KI`` = 12, within about 20,000 beats. Release 1.2 closes it with the
+       delay hold, which gives the loop's integrator half of the equalizer's
+       drift in first moment, so that the loop takes the lag.
+     - model tests ``MainTap``, ``DelayHold`` and the long runs of
+       ``make model-long`` (the ramp and ``KI`` = 12 with a 1000 ppm offset
+       at 1.8, 2.2 and 2.4 samples a bit, 200,000 beats, with the hold and
+       without it); bench runs ``hold`` and ``main_tap``
    * - R4
      - At 14 taps lane 0 needs beat ``m-3``, and a two-beat ingress holds only
        ``m-2``.
@@ -277,6 +285,111 @@ or run that covers the row, and says where it has not run yet.
      - minor
      - The plan names all four.
      - model test ``Correction``
+   * - H1
+     - The first text added ``M - Mref`` to ``ted``. Under a lasting lag
+       adaptation delays the equalizer, ``M`` rises and the term pushes the
+       integrator further the same way, so the lag grows until the drift
+       saturates. In the model the loop lost lock.
+     - serious
+     - The term takes the restoring sign, ``Mref - M``.
+     - model tests ``DelayHold`` and the long runs (with the hold, lock and
+       the main tap are kept)
+   * - H2
+     - A delay moves ``M`` by the delay times the tap sum ``W``, so an
+       equalizer of negative gain (a main tap of -256) turns the term round
+       and runs away as in H1.
+     - serious
+     - ``W`` is summed in the same sweep, and the drift takes the other sign
+       while ``W`` is negative.
+     - model test ``NegativeGain``; bench run ``hold`` (negated taps)
+   * - H3
+     - The equalizer settles off by about ``2 u / W`` for a steady integrator
+       input ``u``, more than the first text said, and ``u`` grows as
+       ``2^KI``: under the ramp about 2.5 with ``KI`` = 7, but about 80 with
+       ``KI`` = 12 (0.65 samples), and from about ``KI`` = 15 the move leaves
+       the window.
+     - minor
+     - The plan gives the settling point and says that the hold suits the
+       settings that track a ramp. Adding the drift after the ``KI`` shift
+       would make the move independent of ``KI``, but it puts an adder after
+       the shifter in the loop's longest path and was not modelled, so it was
+       not taken.
+     - model long runs (``KI`` = 7 under the ramp, ``KI`` = 12 with the
+       offset); the ramp with ``KI`` = 12 is not run
+   * - H4
+     - Clearing ``LMS_EN`` rebased in the first text, so each clear and set
+       under a ramp let the lobe move by another settling distance.
+     - minor
+     - A clear ``LMS_EN`` only gates the term and requests no rebase, since the
+       taps cannot move by adaptation while it is clear.
+     - bench run ``hold`` (``LMS_EN`` cleared and set during a ramp)
+   * - H5
+     - The first text left open the edge of ``D``, the edge at which the term
+       enters ``ted``, a request in the cycle of the first copy, the arming of
+       reader B during A's part of a sweep, the reset value of the request
+       bits and how a change of ``MAIN_TAP`` is seen.
+     - minor
+     - The plan's edge table gives each, a request at the arming edge waits
+       for the next sweep, and a change of ``MAIN_TAP`` is seen against the
+       cycle before.
+     - bench runs ``hold`` and ``main_tap``, compared record for record with
+       the model
+   * - H6
+     - ``MAIN_TAP`` sits in ``LMS_CFG``, which is written only while no
+       traffic flows, yet the rule defines a change in mid-traffic.
+     - note
+     - A change requests a rebase for both readers in any case, so a write in
+       traffic leaves no mixed moment in the term.
+     - bench run ``main_tap``
+   * - H7
+     - A reader stopped and restarted keeps its drift, so its acquisition
+       starts with the term's bias.
+     - note
+     - Kept: the term is what held the equalizer, and the equalizer keeps its
+       taps through the stop.
+     - bench run ``hold``
+   * - H8
+     - In the first text the term also entered ``prop``, so each new drift at
+       the end of a sweep stepped the period.
+     - minor
+     - The term goes to the integrator's share only.
+     - model long runs
+   * - H9
+     - The rule holds the first moment and not the delay itself, so a change
+       of shape that keeps the moment can still move the lobe.
+     - note
+     - Kept. In the model's runs the largest tap stays the main tap; a
+       falling rate at 2.4 samples a bit lets the held neighbours grow to the
+       main tap's size, a change of shape that the NCO offset does not show.
+     - model long runs (falling ramp)
+   * - H10
+     - With a tap sum near zero the moment shows little of a delay, a change
+       of the sum's sign turns the term round without any delay, and a change
+       of the taps' overall gain reads as a delay wherever the reference
+       moment is not zero.
+     - note
+     - Kept, and written in the plan: the hold is meant for equalizers of a
+       clear gain. A floor on ``|W|`` or moments of ``|w_i|`` would cost
+       another comparison or an absolute value per copy for a case that
+       adaptation from a sound start does not reach.
+     - not covered
+   * - H11
+     - The cycle to which a tap write's request belongs was not tied to the
+       edge at which the master tap changes. Raised a cycle early, the
+       request is armed by a sweep that still copies the old value, and the
+       hold then pulls towards the replaced tap.
+     - minor
+     - The request belongs to the cycle that ends at the edge at which the
+       master tap takes the value, a copy carries the master tap after the
+       edge before it, and ``c`` is ``MAIN_TAP`` after the copy's own edge.
+     - bench run ``hold`` (tap writes during rounds and sweeps), compared
+       record for record with the model
+   * - H12
+     - The reset section said that a core reset clears every register, while
+       the hold's request bits must be set by it.
+     - note
+     - The reset section names the exception.
+     - bench runs ``reset_core`` and ``hold``
    * - P1
      - With three beats a word, a beat's read meets the write of a later beat
        to the same word in one cycle whatever the write delay, once bubbles

@@ -219,20 +219,23 @@ From release 1.2 on, the loop takes the lag itself. The top measures how far
 adaptation has moved the equalizer since a reference point and adds half of
 that to the integrator's input, with the sign of a phase error that the move
 would have cancelled. The equalizer then moves only until this term gives the
-integrator the input that it needs, and stays there. The rule is always on while the reader's ``LMS_EN`` bit is set and ``MAIN_TAP``
-lies within the window, and has no register field of its own.
+integrator the input that it needs, and stays there. The rule is always on
+while the reader's ``LMS_EN`` bit is set and ``MAIN_TAP`` lies within the
+window, and has no register field of its own.
 
 The move is measured by the first moment of the lane copies about the main
 tap, with constant weights, against their sum:
 
 | ``M = sum over i = 0..T-1 of (i - c) * w_i``
-| ``S = sum over i = 0..T-1 of w_i``
+| ``W = sum over i = 0..T-1 of w_i``
 
 Weight at a higher tap delays the equalizer's output, so a delay of ``d``
-samples raises ``M`` by about ``d * S``. For the fitted taps ``S`` is about
-250. The top forms ``M`` and ``S`` during each sweep, one copy a cycle, and
-keeps for each reader a reference ``Mref_r``, a drift ``D_r`` and a request
-and an armed bit for a rebase:
+samples raises ``M`` by about ``d * W``. For the fitted taps ``W`` is about
+250. The top forms ``M`` and ``W`` during each sweep, one copy a cycle, and
+keeps for each reader a reference ``Mref_r``, a drift ``H_r`` and a request
+and an armed bit for a rebase. A copy that leaves at edge ``t`` carries the
+master tap as it stands after edge ``t-1``, and ``c`` below is ``MAIN_TAP`` as
+it stands after edge ``t``.
 
 .. list-table::
    :header-rows: 1
@@ -241,14 +244,13 @@ and an armed bit for a rebase:
      - Action
    * - ``t+1``, after the copy of tap ``i`` of reader ``r`` leaves the
        ``eqw_*`` outputs at edge ``t``
-     - the 18-bit ``M`` adds ``(i - c) * w_i`` and the 14-bit ``S`` adds
-       ``w_i``, both starting from 0 at tap 0; ``c`` is ``MAIN_TAP`` in that
-       cycle
+     - the 18-bit ``M`` adds ``(i - c) * w_i`` and the 14-bit ``W`` adds
+       ``w_i``, both starting from 0 at tap 0
    * - the same edge, for ``i = T-1``
      - with the sums that include tap ``T-1``: if a rebase is armed for
-       reader ``r``, ``Mref_r = M``, ``D_r = 0`` and the armed bit clears;
-       otherwise ``D_r = sat_12(Mref_r - M)`` if ``S >= 0``, or
-       ``sat_12(M - Mref_r)`` if ``S < 0``
+       reader ``r``, ``Mref_r = M``, ``H_r = 0`` and the armed bit clears;
+       otherwise ``H_r = sat_12(Mref_r - M)`` if ``W >= 0``, or
+       ``sat_12(M - Mref_r)`` if ``W < 0``
    * - the edge at which the copy of tap 0 of reader ``r`` leaves
      - the armed bit takes the request bit, and the request bit takes only a
        request of the cycle before this edge
@@ -256,16 +258,17 @@ and an armed bit for a rebase:
      - the request bit of reader ``r`` sets on a request of the cycle before
        the edge
    * - core reset
-     - both request bits set, armed bits, ``Mref``, ``D``, ``M`` and ``S``
+     - both request bits set, armed bits, ``Mref``, ``H``, ``M`` and ``W``
        clear
 
-A rebase is requested for reader ``r`` by an APB write to one of its taps
-and, for both readers, by a change of ``MAIN_TAP`` against its value in the
-cycle before. A request raised while a reader's part of a sweep is under way
+A rebase is requested for reader ``r`` by an APB write to one of its taps, in
+the cycle that ends at the edge at which the master tap takes the value, and
+for both readers by a change of ``MAIN_TAP`` against its value in the cycle
+before. A request raised while a reader's part of a sweep is under way
 therefore waits for that reader's next sweep, whose sums are all taken with
 one ``c``. The phase detector of reader ``r`` adds
 
-``f_r = D_r >>> 1`` while ``LMS_EN`` of the reader is set, its request and
+``f_r = H_r >>> 1`` while ``LMS_EN`` of the reader is set, its request and
 armed bits are clear and ``MAIN_TAP`` is below ``T``, and 0 otherwise,
 
 to the integrator's share of ``ted``, while ``prop`` keeps ``ted`` alone:
@@ -278,27 +281,36 @@ take ``ted + f_r`` as ``f_r`` stands in the cycle before. ``ted`` lies within
 8192 and ``f_r`` within 1024 in magnitude, so their sum still fits the 15-bit
 detector output.
 
-A loop that needs a steady integrator input ``x`` leaves the equalizer
-moved by about ``2 x / S`` samples. In the model a ramp of 0.04% per 1,000
-bits with ``KI`` = 7 needs ``x`` of about 2.5, a move of 0.02 samples. The
+A loop that needs a steady integrator input ``u`` leaves the equalizer
+moved by about ``2 u / W`` samples. A ramp of 0.04% per 1,000 bits at 2.2
+samples a bit needs ``u`` of about ``0.02 * 2^KI``: 2.5 with ``KI`` = 7, a
+move of 0.02 samples, but about 80 with ``KI`` = 12, a move of about 0.65
+samples, and the window no longer holds the move from about ``KI`` = 15. The
+hold therefore suits the loop settings that are meant to track a ramp, such as
+``KI`` = 7. A large offset with a weak integrator needs no steady input once
+the integrator has pulled it in, and the hold only has to bound the drift
+while it does. The
 term enters with the sign that makes it restoring: an equalizer that has
 advanced (``M`` fallen) gives a positive ``f_r``, which the integrator takes
 as early instants and answers by a longer period, as it would have answered
 the lag. With the opposite sign the term feeds the lag, and in the model the
 loop lost lock under the ramp. The term stays out of ``prop``, because a
-step of ``D_r`` at the end of a sweep then moves the period and not the
+step of ``H_r`` at the end of a sweep then moves the period and not the
 phase. In model runs that are not kept in the repository, all or half of
-``D_r`` added to ``ted`` as a whole lost lock under the ramp, as the second
+``H_r`` added to ``ted`` as a whole lost lock under the ramp, as the second
 loop through adaptation overshot, and a quarter lost lock in one falling ramp
 at 1.8 samples a bit and left an NCO offset near 0.25 samples with ``KI`` =
-12. Half of ``D_r`` on the integrator alone keeps lock in every run of
+12. Half of ``H_r`` on the integrator alone keeps lock in every run of
 :doc:`verification` (``MainTap``), over 200,000 beats at 1.8, 2.2 and 2.4
 samples a bit.
 
-The sign of ``S`` turns the term around for an equalizer of negative gain,
-whose moment moves the other way under a delay. ``M`` reaches at most
+The sign of ``W`` turns the term around for an equalizer of negative gain,
+whose moment moves the other way under a delay. An equalizer whose gain is
+near zero shows little of a delay in ``M``, and a change of the taps' overall
+gain reads as a delay wherever ``Mref_r`` is not zero, so the hold is meant
+for equalizers of a clear gain such as the fitted ones. ``M`` reaches at most
 512 x 119 in magnitude (``c`` = 15 at 14 taps), so ``Mref_r - M`` fits the
-18 bits, and ``|S|`` at most 14 x 512. ``D_r`` saturates at 2047, about eight
+18 bits, and ``|W|`` at most 14 x 512. ``H_r`` saturates at 2047, about eight
 samples of delay for the fitted taps, far beyond any move that the window
 can hold.
 
@@ -307,7 +319,7 @@ pulls towards an equalizer that software has replaced. Clearing ``LMS_EN``
 only gates the term: the taps cannot move by adaptation while it is clear,
 so ``Mref_r`` stays valid, and the hold resumes when it is set again. A
 reader without adaptation sees no change at all. Stopping a reader keeps
-``D_r``, so after a restart with adaptation on, the loop settles with the
+``H_r``, so after a restart with adaptation on, the loop settles with the
 term that held the equalizer.
 
 The term comes from registers that change only at the end of a sweep, so the
@@ -644,8 +656,9 @@ two registers of their own domain. Every other reset is synchronous, because
 the kit's scan flops have no asynchronous reset.
 
 A core reset clears every register of the core domain except the APB read
-data held for the bus and the synchronizers' own stages, and restarts beat
-numbering. A lane takes ``rst_n`` into a port register like every other lane
+data held for the bus and the synchronizers' own stages, and the delay hold's
+request bits, which it sets, and restarts beat numbering. A lane takes
+``rst_n`` into a port register like every other lane
 input, so its registers reset one edge after the top's, in step with the data
 that reaches it one edge late. Registers written over APB must be written
 while no traffic flows: ``LOOP_GAIN``, ``LMS_CFG`` and the targets are read a
