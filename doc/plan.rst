@@ -249,8 +249,8 @@ it stands after edge ``t``.
    * - the same edge, for ``i = T-1``
      - with the sums that include tap ``T-1``: if a rebase is armed for
        reader ``r``, ``Mref_r = M``, ``H_r = 0`` and the armed bit clears;
-       otherwise ``H_r = sat_12(Mref_r - M)`` if ``W >= 0``, or
-       ``sat_12(M - Mref_r)`` if ``W < 0``
+       otherwise ``H_r = sat_7(Mref_r - M)`` if ``W >= 0``, or
+       ``sat_7(M - Mref_r)`` if ``W < 0``
    * - the edge at which the copy of tap 0 of reader ``r`` leaves
      - the armed bit takes the request bit, and the request bit takes only a
        request of the cycle before this edge
@@ -278,7 +278,7 @@ to the integrator's share of ``ted``, while ``prop`` keeps ``ted`` alone:
 
 ``f_r`` is formed from registers, and the detector's registers at ``A+12``
 take ``ted + f_r`` as ``f_r`` stands in the cycle before. ``ted`` lies within
-8192 and ``f_r`` within 1024 in magnitude, so their sum still fits the 15-bit
+8192 and ``f_r`` within 32 in magnitude, so their sum still fits the 15-bit
 detector output.
 
 A loop that needs a steady integrator input ``u`` leaves the equalizer
@@ -310,9 +310,17 @@ near zero shows little of a delay in ``M``, and a change of the taps' overall
 gain reads as a delay wherever ``Mref_r`` is not zero, so the hold is meant
 for equalizers of a clear gain such as the fitted ones. ``M`` reaches at most
 512 x 119 in magnitude (``c`` = 15 at 14 taps), so ``Mref_r - M`` fits the
-18 bits, and ``|W|`` at most 14 x 512. ``H_r`` saturates at 2047, about eight
-samples of delay for the fitted taps, far beyond any move that the window
-can hold.
+18 bits, and ``|W|`` at most 14 x 512.
+
+``H_r`` saturates at 63 and -64, so ``f_r`` stays within about 30, twelve
+times what the ramp needs with ``KI`` = 7, and a drift beyond a quarter of a
+sample for the fitted taps is left to the equalizer as before. The limit
+matters when the loop slips. Adaptation then moves the taps on wrong
+decisions, and an unbounded term (up to 1023) pushed the integrator so far
+that the loop never locked again: in the model a reader under the falling
+ramp at 2.2 samples a bit stayed unlocked for 180,000 beats, where the same
+run without the hold slipped and locked again. With the limit it kept lock,
+and a limit of 15 let the lobe move under ``KI`` = 12 with the offset.
 
 A tap write or a new ``MAIN_TAP`` restarts the reference, so the hold never
 pulls towards an equalizer that software has replaced. Clearing ``LMS_EN``
@@ -327,9 +335,9 @@ phase loop still closes in 12 cycles. It adds a second, slow loop through
 adaptation: the slicer errors, one round of at least 32 issues, the update
 and the sweep of ``2T`` copies. The cost is one 5 x 10-bit multiplier, an
 18-bit and a 14-bit adder shared by both readers, per reader an 18-bit
-reference, a 12-bit drift and two rebase bits, a 4-bit copy of ``MAIN_TAP``,
+reference, a 7-bit drift and two rebase bits, a 4-bit copy of ``MAIN_TAP``,
 and a 15-bit adder in each phase detector for the integrator's share: about
-100 flip-flops and a few hundred gates at the top, and nothing in the lanes.
+90 flip-flops and a few hundred gates at the top, and nothing in the lanes.
 
 Two rules that stay inside the adaptation were weighed first. Projecting each
 update off the moment direction keeps ``M`` fixed, but the loop still needs
