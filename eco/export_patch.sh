@@ -1,20 +1,39 @@
 #!/usr/bin/env bash
-# Writes eco/drop.patch from a git working tree of the frozen base that holds
-# the final revision's changes to rtl/, tb/, model/, tests/ and designs/.
-# make applies the patch to a copy of the base in build/drop/src, which also
-# serves as a working tree for the next change: git init there, commit, edit,
-# and run this script on it.
-# Usage: eco/export_patch.sh WORKTREE
+# Writes eco/drop.patch, or eco/fix.patch, from a git working tree that holds
+# the change to rtl/, tb/, model/, tests/ and designs/.
+# drop.patch is the final revision's change against the frozen base. make
+# applies it to a copy of the base in build/drop/src, which also serves as a
+# working tree for the next change: git init there, commit, edit, and run
+# this script on it.
+# fix.patch is release 1.2's change. make applies it to the base and to the
+# final revision, whose own changes lie close to it in places, so it keeps
+# one line of context, which patch then matches in both.
+# Usage: eco/export_patch.sh WORKTREE [drop|fix]
 set -euo pipefail
 tree=$1
+name=${2:-drop}
 paths=(rtl tb model tests designs)
+case $name in
+  drop)
+    title="Final revision of Viviers-TRFE: asymmetry correction ahead of the equalizers."
+    origin="against the frozen base"
+    context=3 ;;
+  fix)
+    title="Release 1.2 of Viviers-TRFE: the change to the top, built into each revision's routed top as an ECO."
+    origin="against the base; it also applies after drop.patch"
+    context=1 ;;
+  *)
+    echo "export_patch.sh: no patch named $name" >&2
+    exit 1 ;;
+esac
+patch=eco/$name.patch
 git -C "$tree" add --intent-to-add -- "${paths[@]}"
 {
-  echo "Final revision of Viviers-TRFE: asymmetry correction ahead of the equalizers."
-  echo "Written by eco/export_patch.sh against the frozen base; make applies it with patch -p1."
+  echo "$title"
+  echo "Written by eco/export_patch.sh $origin; make applies it with patch -p1."
   echo
-  git -C "$tree" diff --no-color -- "${paths[@]}"
-} > eco/drop.patch
+  git -C "$tree" diff --no-color --unified=$context -- "${paths[@]}"
+} > $patch
 git -C "$tree" reset --quiet -- "${paths[@]}"
-test -s eco/drop.patch
-grep -c '^diff --git' eco/drop.patch | sed 's/$/ files in eco\/drop.patch/'
+test -s $patch
+grep -c '^diff --git' $patch | sed "s#\$# files in $patch#"
