@@ -36,6 +36,21 @@ $(error REV is base or drop, not $(REV))
 endif
 STAMPS := $(BUILD)/stamps
 
+# Release 1.2 (FIX=1): eco/fix.patch on a copy of the revision's sources in
+# fix/src of its build folder, built as an ECO into the revision's released
+# and routed top, in fix/trfe. The lane and its views stay the revision's
+# own, and no stage of release 1.1 runs again.
+FIX ?=
+ifeq ($(FIX),1)
+FIX_BUILD := $(BUILD)/fix
+FIX_SRC := $(FIX_BUILD)/src/
+FIX_TOP := $(FIX_BUILD)/trfe
+FIX_STAMPS := $(FIX_BUILD)/stamps
+FIX_PATCHES := $(if $(filter drop,$(REV)),eco/drop.patch) eco/fix.patch
+else ifneq ($(FIX),)
+$(error FIX is 1 or empty, not $(FIX))
+endif
+
 # A stage that fails leaves no output behind, so the next run redoes it.
 .DELETE_ON_ERROR:
 
@@ -67,9 +82,27 @@ $(SRC)sources.mk: eco/drop.patch $(ECO_SOURCES)
 include $(SRC)sources.mk
 endif
 
-# RTL of a level, as its design file lists it
-rtl_of = $(if $(wildcard $(SRC)designs/$(1).json),$(shell python3 -c \
-  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SRC)designs/$(1).json))
+# Release 1.2's sources: the revision's patches and then the fix on a fresh
+# copy of the base's, made as the drop's are.
+ifeq ($(FIX),1)
+FIX_SOURCES := $(shell find rtl tb model tests designs -type f ! -path '*/__pycache__/*')
+$(FIX_SRC)sources.mk: $(FIX_PATCHES) $(FIX_SOURCES)
+	rm -rf $(FIX_SRC)
+	mkdir -p $(FIX_SRC)
+	cp -r rtl tb model tests designs $(FIX_SRC)
+	for patch in $(FIX_PATCHES); do patch -p1 -s --fuzz=0 -d $(FIX_SRC) < $$patch || exit 1; done
+	sed -i 's#"\(rtl\|tb\|model\|tests\)/#"$(FIX_SRC)\1/#' $(FIX_SRC)designs/*.json
+	sed -i 's#"tests/cases/"#"$(FIX_SRC)tests/cases/"#' $(FIX_SRC)tb/trfe_tb.sv
+	grep -q '"$(FIX_SRC)tests/cases/"' $(FIX_SRC)tb/trfe_tb.sv
+	echo "# sources of release 1.2, patched from the base's" > $@
+include $(FIX_SRC)sources.mk
+endif
+
+# RTL of a level, as its design file lists it, from the revision's sources
+# or from those given
+# $(call rtl_of,LEVEL[,SOURCES])
+rtl_of = $(if $(wildcard $(or $(2),$(SRC))designs/$(1).json),$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(or $(2),$(SRC))designs/$(1).json))
 
 # An SDC or Tcl file with every file that it sources
 sourced = $(shell sed -n 's/^[[:space:]]*source[[:space:]]\{1,\}\([^[:space:];]*\).*/\1/p' $(1))
@@ -275,6 +308,24 @@ top: views-lane place-top picture-top
 
 # Top clock tree, routing, GDS and sign-off run
 include tools/top_route.mk
+
+# Release 1.2's top
+# The changed RTL is synthesized as the revision's top is, and the ECO
+# stages in fix.mk build it into the revision's routed top.
+ifeq ($(FIX),1)
+FIX_LANE_INNER := $(filter-out $(addprefix $(FIX_SRC)rtl/,trfe_pkg.sv clock_gate.sv trfe_lane.sv),$(call rtl_of,trfe_lane,$(FIX_SRC)))
+FIX_TOP_RTL := $(filter-out $(FIX_LANE_INNER),$(call rtl_of,trfe,$(FIX_SRC)))
+
+$(FIX_STAMPS)/trfe.synth: $(FIX_TOP_RTL) $(call with_sourced,$(TOP_SDC)) tools/synth_top.tcl flow/asap7.tcl \
+  $(VIEWS)/trfe_lane_SS.lib $(LANE_LEF) FORCE
+	$(call stamp,$(SYNTH_VERSION) $(FIX_TOP_RTL) $(TOP_AIM_DERATE))
+$(FIX_TOP)/synth.v: $(FIX_STAMPS)/trfe.synth
+	$(call synthesize_top,$(FIX_TOP),$(FIX_TOP_RTL),$(TOP_SDC),$(VIEWS)/trfe_lane_SS.lib,$(LANE_LEF),$(TOP_AIM_DERATE))
+
+.PHONY: fix-synth
+fix-synth: $(FIX_TOP)/synth.v
+include tools/fix.mk
+endif
 
 # Scan shift through every chain of the routed netlists, flat timing across
 # the levels and the targets that the sign-off command does not measure
