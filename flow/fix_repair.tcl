@@ -1,0 +1,89 @@
+# functional ECO, repair: slew, capacitance, setup and hold of the new logic
+# at both corners, every released cell and net held
+
+source flow/load.tcl
+read_stage placement
+set ::clock_tree_built 1
+source flow/scenes.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set reports $build/reports
+
+proc is_new {inst} {
+  return [expr {[odb::dbBoolProperty_find $inst fix_new] ne "NULL"}]
+}
+
+proc mark_touched {net} {
+  if {$net ne "NULL" && ![$net isSpecial] && [odb::dbBoolProperty_find $net fix_touched] eq "NULL"} {
+    odb::dbBoolProperty_create $net fix_touched 1
+  }
+}
+
+# The new nets have no wires yet, so every net is estimated from the
+# placement here. Released paths read a little worse than on their wires,
+# but the repair cannot touch them.
+estimate_parasitics -placement
+report_scenes fix-placement
+
+# Released cells and the nets between them are held, so the repair works
+# on the new logic and the nets that it reaches alone.
+set masters [dict create]
+set held_cells {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  if {![is_new $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setDoNotTouch 1
+    $inst setPlacementStatus LOCKED
+    lappend held_cells $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [odb::dbBoolProperty_find $net fix_touched] ne "NULL"} continue
+  $net setDoNotTouch 1
+  lappend held_nets $net
+}
+
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
+# Cells that the repair added or resized move; the released ones stay.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+  lappend changed $inst
+  if {![is_new $inst]} {
+    odb::dbBoolProperty_create $inst fix_new 1
+  }
+}
+detailed_placement
+foreach inst $held_cells {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+check_supplies fix_repair
+
+foreach inst [$block getInsts] {
+  if {![is_new $inst]} continue
+  foreach term [$inst getITerms] {
+    mark_touched [$term getNet]
+  }
+}
+puts "fix repair: [llength $changed] cells added or resized"
+
+estimate_parasitics -placement
+report_scenes fix-repair
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/fix_repair_setup.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/fix_repair_hold.txt
+
+save_stage repair

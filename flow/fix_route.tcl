@@ -1,0 +1,77 @@
+# functional ECO, routing: the touched nets again on the released wires,
+# then fill
+
+source flow/load.tcl
+read_stage repair
+set ::clock_tree_built 1
+source flow/scenes.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer share} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+set block [ord::get_db_block]
+set reports $build/reports
+
+# The earlier stages marked every net whose pins changed or moved. Their
+# wires and guides go inside the incremental route, so that the global
+# router routes them again and they alone.
+set touched {}
+foreach net [$block getNets] {
+  set mark [odb::dbBoolProperty_find $net fix_touched]
+  if {$mark eq "NULL"} continue
+  odb::dbProperty_destroy $mark
+  lappend touched $net
+}
+global_route -start_incremental
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  $net clearGuides
+}
+global_route -end_incremental -congestion_report_file $reports/fix_route_congestion.rpt
+
+# A touched net with two pins or more that got no guide would stay open.
+set unrouted {}
+foreach net $touched {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "fix route: [llength $unrouted] touched nets without guides, such as [lrange $unrouted 0 4]"
+}
+puts "fix route: [llength $touched] nets routed again"
+
+foreach inst [$block getInsts] {
+  set mark [odb::dbBoolProperty_find $inst fix_new]
+  if {$mark ne "NULL"} {
+    odb::dbProperty_destroy $mark
+  }
+}
+
+set fillers {}
+foreach vt $vt_flavours {
+  foreach cell $filler_cells {
+    lappend fillers [regsub {_R$} $cell _$vt]
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+check_supplies fix_route
+
+detailed_route -output_drc $reports/fix_route_drc.rpt -verbose 1
+
+set antennas [check_antennas -report_file $reports/fix_route_antennas.txt]
+puts "fix route: $antennas antenna violations"
+
+save_stage route
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_scenes fix-route
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $reports/fix_route_setup.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/fix_route_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/fix_route_electrical.txt
