@@ -19,10 +19,14 @@ proc mark_touched {net} {
   }
 }
 
-# The new nets have no wires yet, so every net is estimated from the
-# placement here. Released paths read a little worse than on their wires,
-# but the repair cannot touch them.
-estimate_parasitics -placement
+# The new nets have no wires yet, so every net is timed on a global route.
+# On placement estimates alone, one trial read +21 ps of setup here and
+# -27 ps on the routed wires.
+foreach {layer share} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+global_route -congestion_report_file $reports/fix_repair_congestion.rpt
+estimate_parasitics -global_routing
 report_scenes fix-placement
 
 # Released cells and the nets between them are held, so the repair works
@@ -44,6 +48,7 @@ foreach net [$block getNets] {
   lappend held_nets $net
 }
 
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -66,6 +71,7 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+global_route -end_incremental -congestion_report_file $reports/fix_repair_congestion.rpt
 foreach inst $held_cells {
   $inst setPlacementStatus PLACED
 }
@@ -81,7 +87,7 @@ foreach inst [$block getInsts] {
 }
 puts "fix repair: [llength $changed] cells added or resized"
 
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_scenes fix-repair
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/fix_repair_setup.txt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/fix_repair_hold.txt

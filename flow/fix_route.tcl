@@ -75,3 +75,10 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $reports/fix_route_setup.txt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/fix_route_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/fix_route_electrical.txt
+
+# A negative slack on the routed wires fails the stage.
+foreach scene $scenes {
+  if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} {
+    error "fix route: $scene has a negative slack on the routed wires, see $reports/fix_route_setup.txt"
+  }
+}
