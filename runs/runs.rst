@@ -332,6 +332,26 @@ command's count of markers beyond a stock block's. Area is the cell count.
      - as run 018
      - 0
      - 17,996 and 15,015 after synthesis; lane SLVT 6.8%
+   * - :doc:`020 <020_fix_eco>`
+     - release 1.2 stand-in, base
+     - top, ECO on release 1.1's
+     - frozen, equiv, rtl, structure, placement, routing and timing pass
+     - +36.9 (SS)
+     - 0
+     - +10.3 (FF)
+     - not rerun
+     - not run
+     - 184 added, 52 removed
+   * - :doc:`020 <020_fix_eco>`
+     - release 1.2 stand-in, drop
+     - top, ECO on release 1.1's
+     - frozen, equiv, rtl, structure, placement, routing and timing pass
+     - +36.9 (SS)
+     - 0
+     - +13.6 (FF)
+     - not rerun
+     - not run
+     - 192 added, 53 removed
 
 Run 004 changed only the top's grid; its figures are static drop estimates and
 stand in the record. The lane's figures in the CI of ``e16055e`` equal those
