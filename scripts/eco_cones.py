@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Functional ECO of a routed top: the fan-in cones whose logic changed.
-
-Compares every endpoint's fan-in cone between the released synthesized
-netlist and the new one, and writes the edit that copies the changed cones
-from the new netlist into the routed database, as a Tcl file of calls to the
-procedures of flow/fix_netlist.tcl.
-"""
+"""Changed fan-in cones between two synthesized netlists, as an ECO edit for flow/fix_netlist.tcl."""
 
 import argparse
 import gzip
