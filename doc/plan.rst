@@ -148,10 +148,12 @@ For every ``ted`` of a running reader, with ``KP`` and ``KI`` from
 ``LOOP_GAIN`` and ``Pnom`` from ``PERIOD_A`` or ``PERIOD_B``:
 
 | ``prop = ted >>> KP``
-| ``integ = sat_24(integ + ((ted * 256) >>> KI))``
-| ``P = clamp(Pnom + prop + (integ >>> 8), 12288, 22118)``
+| ``P = clamp(Pnom + prop + (sat_24(integ + ((ted * 256) >>> KI)) >>> 8), 12288, 22118)``
+| ``integ = sat_24(integ + ((ted * 256) >>> KI) + ((f * 256) >>> KI))``
 
-The limits are 1.5 and 2.7 samples per bit. While the reader is stopped,
+``integ`` on the right is its value before the update, and ``f`` is the
+delay hold's term of the reader (release 1.2, below), 0 in release 1.1. The
+limits are 1.5 and 2.7 samples per bit. While the reader is stopped,
 ``integ`` and ``prop`` are 0 and ``P`` follows ``clamp(Pnom)`` in every cycle.
 
 At every issue of a running reader, the NCO places the instants
@@ -246,8 +248,9 @@ it stands after edge ``t``.
        ``eqw_*`` outputs at edge ``t``
      - the 18-bit ``M`` adds ``(i - c) * w_i`` and the 14-bit ``W`` adds
        ``w_i``, both starting from 0 at tap 0
-   * - the same edge, for ``i = T-1``
-     - with the sums that include tap ``T-1``: if a rebase is armed for
+   * - ``t+2``, after the copy of tap ``T-1`` of reader ``r`` leaves at
+       ``t``
+     - from the sums as they stand after ``t+1``: if a rebase is armed for
        reader ``r``, ``Mref_r = M``, ``H_r = 0`` and the armed bit clears;
        otherwise ``H_r = sat_7(Mref_r - M)`` if ``W >= 0``, or
        ``sat_7(M - Mref_r)`` if ``W < 0``
@@ -266,20 +269,18 @@ the cycle that ends at the edge at which the master tap takes the value, and
 for both readers by a change of ``MAIN_TAP`` against its value in the cycle
 before. A request raised while a reader's part of a sweep is under way
 therefore waits for that reader's next sweep, whose sums are all taken with
-one ``c``. The phase detector of reader ``r`` adds
+one ``c``. The loop filter of reader ``r`` adds
 
 ``f_r = H_r >>> 1`` while ``LMS_EN`` of the reader is set, its request and
 armed bits are clear and ``MAIN_TAP`` is below ``T``, and 0 otherwise,
 
-to the integrator's share of ``ted``, while ``prop`` keeps ``ted`` alone:
-
-| ``prop = ted >>> KP``
-| ``integ = sat_24(integ + (((ted + f_r) * 256) >>> KI))``
-
-``f_r`` is formed from registers, and the detector's registers at ``A+12``
-take ``ted + f_r`` as ``f_r`` stands in the cycle before. ``ted`` lies within
-8192 and ``f_r`` within 32 in magnitude, so their sum still fits the 15-bit
-detector output.
+to its integrator alone, as ``f`` in the loop filter's formulas. ``prop`` and
+the period are formed as in release 1.1, from ``integ`` as it stood before
+the update, so the term reaches the period through ``integ`` one update
+later. ``f_r`` is formed from registers and taken as it stands in the cycle
+before the filter's update at ``A+13``. The detector is unchanged, and the
+integrator adds one operand, so neither the detector's adder tree nor the
+period's path grows.
 
 A loop that needs a steady integrator input ``u`` leaves the equalizer
 moved by about ``2 u / W`` samples. A ramp of 0.04% per 1,000 bits at 2.2
@@ -336,8 +337,10 @@ adaptation: the slicer errors, one round of at least 32 issues, the update
 and the sweep of ``2T`` copies. The cost is one 5 x 10-bit multiplier, an
 18-bit and a 14-bit adder shared by both readers, per reader an 18-bit
 reference, a 7-bit drift and two rebase bits, a 4-bit copy of ``MAIN_TAP``,
-and a 15-bit adder in each phase detector for the integrator's share: about
-90 flip-flops and a few hundred gates at the top, and nothing in the lanes.
+and a shifter and a third operand in each loop filter's integrator: about 90
+flip-flops and a few hundred gates at the top, and nothing in the lanes. The
+drift is formed an edge after the sums so that the multiplier's adder and the
+saturation each end at a register.
 
 Two rules that stay inside the adaptation were weighed first. Projecting each
 update off the moment direction keeps ``M`` fixed, but the loop still needs
