@@ -3,9 +3,10 @@
 # synthesis. Each stage starts from the database of the one before, and the
 # first from the released final database, which no rule here writes.
 
-.PHONY: fix-netlist fix-placement fix-repair fix-route fix-finish fix-gds fix-top
+.PHONY: fix-netlist fix-placement fix-repair fix-route fix-finish fix-gds fix-top fix-picture signoff-top
 
-FIX_RELEASE_DB := $(TOP)/final.odb
+FIX_RELEASE_TOP := $(TOP)
+FIX_RELEASE_DB := $(FIX_RELEASE_TOP)/final.odb
 FIX_KIT := $(FLOW_HOME)/platforms/asap7
 FIX_CELL_LEFS := $(wildcard $(FIX_KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
 FIX_CELL_FUNCTIONS := $(wildcard $(FIX_KIT)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib.gz)
@@ -25,13 +26,13 @@ endef
 
 # The changed cones, found against the released synthesis, and the edit
 # that copies them into the released database.
-$(FIX_STAMPS)/trfe.netlist: $(FIX_RELEASE_DB) $(TOP)/synth.v $(FIX_TOP)/synth.v scripts/eco_cones.py \
+$(FIX_STAMPS)/trfe.netlist: $(FIX_RELEASE_DB) $(FIX_RELEASE_TOP)/synth.v $(FIX_TOP)/synth.v scripts/eco_cones.py \
   flow/fix_netlist.tcl $(FIX_MODES) FORCE
 	$(call stamp,$(PNR_VERSION) $(TOP_LANE_VIEWS) $(FIX_CELL_LEFS) $(FIX_CELL_FUNCTIONS))
 $(FIX_TOP)/netlist.odb $(FIX_TOP)/netlist.def $(FIX_TOP)/netlist_edit.tcl &: $(FIX_STAMPS)/trfe.netlist
 	mkdir -p $(FIX_TOP)/reports
 	test -n "$(FIX_CELL_LEFS)" && test -n "$(FIX_CELL_FUNCTIONS)"
-	python3 scripts/eco_cones.py --old $(TOP)/synth.v --new $(FIX_TOP)/synth.v \
+	python3 scripts/eco_cones.py --old $(FIX_RELEASE_TOP)/synth.v --new $(FIX_TOP)/synth.v \
 	  --lef $(FIX_CELL_LEFS) --liberty $(FIX_CELL_FUNCTIONS) --macro-lef $(TOP_LANE_VIEWS)/trfe_lane.lef \
 	  --tcl $(FIX_TOP)/netlist_edit.tcl --report $(FIX_TOP)/reports/fix_cones.txt
 	$(call fix_layout,fix_netlist,RELEASE_DB=$(FIX_RELEASE_DB) FIX_EDIT=$(FIX_TOP)/netlist_edit.tcl)
@@ -71,3 +72,17 @@ fix-route: $(FIX_TOP)/route.odb
 fix-finish: $(FIX_TOP)/final.odb $(FIX_TOP)/final.v
 fix-gds: $(FIX_TOP)/final.gds
 fix-top: fix-gds
+
+# Picture of the ECO'd top, as the released top's.
+$(FIX_STAMPS)/trfe.route_picture: $(FIX_TOP)/final.def flow/picture.tcl flow/asap7.tcl $(TOP_LANE_FILES) FORCE
+	$(call stamp,$(OPENROAD_VERSION))
+$(FIX_TOP)/final.png: $(FIX_STAMPS)/trfe.route_picture
+	$(call picture,$(FIX_TOP)/final.def,$@,0.12,$(TOP_LANE_VIEWS)/trfe_lane.lef)
+
+fix-picture: $(FIX_TOP)/final.png
+
+# Whole sign-off run of the ECO'd top; it empties its own folder.
+signoff-top: $(FIX_TOP)/final.def $(FIX_TOP)/final.gds
+	mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run signoff/trfe$(CONFIG_SUFFIX)_fix.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/trfe_fix.full \
+	  2>&1 | tee $(BUILD)/signoff/trfe_fix.full.log; test $${PIPESTATUS[0]} -eq 0

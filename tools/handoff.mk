@@ -4,7 +4,7 @@
 # rules below expand when they are read. Each revision has its own hand-off
 # in $(BUILD)/handoff, one folder a level.
 
-HANDOFF := $(BUILD)/handoff
+HANDOFF ?= $(BUILD)/handoff
 HANDOFF_STAMPS := $(HANDOFF)/stamps
 HANDOFF_CORNERS := SS TT FF
 PICTURES := $(HANDOFF)/pictures
@@ -15,11 +15,14 @@ PICTURES := $(HANDOFF)/pictures
 # folder. A constraint that matches nothing fails it, as in the layout.
 # $(call handoff_run,TOOL,SCRIPT,LEVEL,LOG,SETTINGS)
 define handoff_run
-	mkdir -p $(BUILD)/$(3)/handoff
-	env LEVEL=$(3) BUILD=$(BUILD)/$(3) THREADS=$(THREADS) $(5) $(1) flow/$(2) \
-	  > $(BUILD)/$(3)/handoff/$(4).log 2>&1 || { tail -20 $(BUILD)/$(3)/handoff/$(4).log; exit 1; }
-	! grep -E '$(UNMATCHED)' $(BUILD)/$(3)/handoff/$(4).log
+	mkdir -p $(call level_folder,$(3))/handoff
+	env LEVEL=$(3) BUILD=$(call level_folder,$(3)) THREADS=$(THREADS) $(5) $(1) flow/$(2) \
+	  > $(call level_folder,$(3))/handoff/$(4).log 2>&1 || { tail -20 $(call level_folder,$(3))/handoff/$(4).log; exit 1; }
+	! grep -E '$(UNMATCHED)' $(call level_folder,$(3))/handoff/$(4).log
 endef
+
+# A level's build folder; release 1.2's top has its own.
+level_folder = $(if $(filter trfe,$(1)),$(TOP),$(BUILD)/$(1))
 PNR_SESSION := $(PNR) -exit
 OPENROAD_SESSION := $(OPENROAD) -no_init -threads $(THREADS) -exit
 
@@ -140,17 +143,17 @@ handoff: handoff-lane handoff-top
 # $(call map_picture,LEVEL,MAP,KIND)
 define map_picture
 	mkdir -p $(PICTURES)
-	$(KLAYOUT) -zz -r flow/map_picture.py -rd figures=$(BUILD)/$(1)/handoff/$(2).csv \
-	  -rd outline=$(BUILD)/$(1)/handoff/$(2)_outline.txt -rd image=$(PICTURES)/$(1)_$(REV)_$(2).png \
-	  -rd kind=$(3) -rd level=$(1) -rd revision=$(REV) > $(BUILD)/$(1)/handoff/$(2)_picture.log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/handoff/$(2)_picture.log; exit 1; }
+	$(KLAYOUT) -zz -r flow/map_picture.py -rd figures=$(call level_folder,$(1))/handoff/$(2).csv \
+	  -rd outline=$(call level_folder,$(1))/handoff/$(2)_outline.txt -rd image=$(PICTURES)/$(1)_$(REV)_$(2).png \
+	  -rd kind=$(3) -rd level=$(1) -rd revision=$(REV) > $(call level_folder,$(1))/handoff/$(2)_picture.log 2>&1 \
+	  || { tail -20 $(call level_folder,$(1))/handoff/$(2)_picture.log; exit 1; }
 	test $$(stat -c %s $(PICTURES)/$(1)_$(REV)_$(2).png) -lt 300000 || { echo "$(1) $(2) picture over 300 kB"; exit 1; }
 endef
 
 # $(call density_picture,LEVEL)
 define density_picture
-	$(call handoff_run,$(PNR_SESSION),density.tcl,$(1),density,SOURCE=$(BUILD)/$(1)/final.odb \
-	  MAP=$(BUILD)/$(1)/handoff/density.csv OUTLINE=$(BUILD)/$(1)/handoff/density_outline.txt)
+	$(call handoff_run,$(PNR_SESSION),density.tcl,$(1),density,SOURCE=$(call level_folder,$(1))/final.odb \
+	  MAP=$(call level_folder,$(1))/handoff/density.csv OUTLINE=$(call level_folder,$(1))/handoff/density_outline.txt)
 	$(call map_picture,$(1),density,density)
 endef
 
@@ -182,11 +185,11 @@ endef
 # congestion comes from the global route's own guides and report.
 # $(call congestion_picture,LEVEL,ROUTE_LOG)
 define congestion_picture
-	$(call route_without_overflow,$(BUILD)/$(1)/reports/global_route_congestion.rpt,$(BUILD)/$(1)/reports/$(2).log)
-	$(call handoff_run,$(PNR_SESSION),guide_congestion.tcl,$(1),congestion,SOURCE=$(BUILD)/$(1)/global_route.odb \
-	  GUIDES=$(BUILD)/$(1)/global_route.guide REPORT=$(BUILD)/$(1)/reports/global_route_congestion.rpt \
-	  ROUTE_OVERFLOW=$$(test -e $(BUILD)/$(1)/reports/global_route_congestion.rpt || echo none) \
-	  MAP=$(BUILD)/$(1)/handoff/congestion.csv OUTLINE=$(BUILD)/$(1)/handoff/congestion_outline.txt)
+	$(call route_without_overflow,$(call level_folder,$(1))/reports/global_route_congestion.rpt,$(call level_folder,$(1))/reports/$(2).log)
+	$(call handoff_run,$(PNR_SESSION),guide_congestion.tcl,$(1),congestion,SOURCE=$(call level_folder,$(1))/global_route.odb \
+	  GUIDES=$(call level_folder,$(1))/global_route.guide REPORT=$(call level_folder,$(1))/reports/global_route_congestion.rpt \
+	  ROUTE_OVERFLOW=$$(test -e $(call level_folder,$(1))/reports/global_route_congestion.rpt || echo none) \
+	  MAP=$(call level_folder,$(1))/handoff/congestion.csv OUTLINE=$(call level_folder,$(1))/handoff/congestion_outline.txt)
 	$(call map_picture,$(1),congestion,congestion)
 endef
 

@@ -106,11 +106,14 @@ $(TOP)/global_route_congestion.csv: $(STAMPS)/trfe.congestion
 	  || { tail -20 $(TOP)/reports/congestion.log; exit 1; }
 	test -s $@
 
-# Whole sign-off run of the routed top; it empties its own folder.
+# Whole sign-off run of the routed top; it empties its own folder. Release
+# 1.2's (FIX=1) stands in fix.mk.
+ifneq ($(FIX),1)
 signoff-top: $(TOP)/final.def $(TOP)/final.gds
 	mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) run signoff/trfe$(CONFIG_SUFFIX).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/trfe.full \
 	  2>&1 | tee $(BUILD)/signoff/trfe.full.log; test $${PIPESTATUS[0]} -eq 0
+endif
 
 cts-top: $(TOP)/cts.odb
 global-route-top: $(TOP)/global_route.odb
