@@ -41,7 +41,9 @@ STAMPS := $(BUILD)/stamps
 # and routed top, in fix/trfe. The lane and its views stay the revision's
 # own, and no stage of release 1.1 runs again.
 FIX ?=
+FIX_SUFFIX :=
 ifeq ($(FIX),1)
+FIX_SUFFIX := _fix
 FIX_BUILD := $(BUILD)/fix
 FIX_SRC := $(FIX_BUILD)/src/
 FIX_TOP := $(FIX_BUILD)/trfe
@@ -325,6 +327,15 @@ $(FIX_TOP)/synth.v: $(FIX_STAMPS)/trfe.synth
 .PHONY: fix-synth
 fix-synth: $(FIX_TOP)/synth.v
 include tools/fix.mk
+
+# From here on the own checks, the hand-off and the pin comparison read
+# release 1.2's top and sources; the revision's released top stays the ECO's
+# start, and the lane stays the revision's own.
+TOP := $(FIX_TOP)
+SRC := $(FIX_SRC)
+FLAT := $(FIX_BUILD)/flat
+TOP_SIGNOFF_RUN := $(BUILD)/signoff/trfe_fix.full
+HANDOFF := $(FIX_BUILD)/handoff
 endif
 
 # Scan shift through every chain of the routed netlists, flat timing across
@@ -404,11 +415,14 @@ ci-flow:
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 FUNCTION_THREADS_trfe_lane ?= 3
 FUNCTION_THREADS_trfe ?= 6
+# Release 1.2 (FIX=1) changes the top alone, so its lane runs the revision's
+# own configuration.
+function_config = $(1)$(CONFIG_SUFFIX)$(if $(filter trfe,$(1)),$(FIX_SUFFIX))
 function-trfe_lane function-trfe: function-%:
 	mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run signoff/$*$(CONFIG_SUFFIX).toml -j $(FUNCTION_THREADS_$*) --only $(FUNCTION_CHECKS) \
-	  --out $(BUILD)/signoff/$*.function \
-	  2>&1 | tee $(BUILD)/signoff/$*.function.log; test $${PIPESTATUS[0]} -eq 0
+	$(SIGNOFF) run signoff/$(call function_config,$*).toml -j $(FUNCTION_THREADS_$*) --only $(FUNCTION_CHECKS) \
+	  --out $(BUILD)/signoff/$(call function_config,$*).function \
+	  2>&1 | tee $(BUILD)/signoff/$(call function_config,$*).function.log; test $${PIPESTATUS[0]} -eq 0
 function: function-trfe_lane function-trfe
 
 # Reference model
@@ -418,10 +432,15 @@ model-test:
 model:
 	python3 model/gen_cases.py
 
+# The delay hold's long runs, 200,000 beats each, outside CI.
+.PHONY: model-long
+model-long:
+	python3 $(SRC)model/test_model.py LongRuns
+
 # RTL at the ends of the tap range
 # The whole design elaborates at 8 and 14 equalizer taps.
 elaborate:
-	scripts/elaborate_taps.sh $(BUILD)/elaborate 8 14
+	SOURCES=$(or $(SRC),.) scripts/elaborate_taps.sh $(if $(FIX),$(FIX_BUILD),$(BUILD))/elaborate 8 14
 
 # Four-state reset
 # After both resets, with adc_valid low through them, no control output of
@@ -449,8 +468,9 @@ include tools/handoff.mk
 # sees them. Both revisions' hand-off must stand, and any difference fails.
 .PHONY: pin-compare
 pin-compare:
-	mkdir -p build/handoff
-	python3 scripts/compare_pins.py build build/drop --table build/handoff/pin_compare.rst
+	mkdir -p build/$(if $(FIX),fix/)handoff
+	python3 scripts/compare_pins.py build build/drop $(if $(FIX),--release fix) \
+	  --table build/$(if $(FIX),fix/)handoff/pin_compare.rst
 
 # Sign-off
 # For the base and then the final revision: both levels from the RTL to GDS,
@@ -461,8 +481,15 @@ pin-compare:
 # runs/signoff.csv, SIGNOFF_FLAGS=--release applies the release bars to each
 # whole run; SIGNOFF_REVISIONS=base runs one revision.
 SIGNOFF_REVISIONS ?= base drop
+SIGNOFF_FIX ?= 1
+ifeq ($(SIGNOFF_FIX),1)
+SIGNOFF_STEPS := lane-layout signoff-lane top-layout scan-sim-lane targets-lane \
+  FIX=1:fix-top FIX=1:fix-picture FIX=1:signoff-top FIX=1:scan-sim-top FIX=1:flat-timing FIX=1:targets-top \
+  FIX=1:loop-latency FIX=1:reset-x FIX=1:handoff
+else
 SIGNOFF_STEPS := lane-layout signoff-lane top-layout signoff-top scan-sim-lane scan-sim-top flat-timing \
   targets-lane targets-top loop-latency reset-x handoff
+endif
 .PHONY: signoff lane-layout top-layout
 lane-layout: gds-lane routed-views-lane pictures-lane
 top-layout: gds-top balance-top pictures-top
@@ -471,12 +498,13 @@ signoff:
 	for rev in $(SIGNOFF_REVISIONS); do \
 	  for step in $(SIGNOFF_STEPS); do \
 	    echo "signoff: $$rev $$step"; \
-	    $(MAKE) --no-print-directory REV=$$rev $$step || failed="$$failed $$rev:$$step"; \
+	    case $$step in FIX=1:*) fix=FIX=1; target=$${step#FIX=1:} ;; *) fix=; target=$$step ;; esac; \
+	    $(MAKE) --no-print-directory REV=$$rev $$fix $$target || failed="$$failed $$rev:$$step"; \
 	  done; \
 	done; \
 	if [ -n "$(filter base,$(SIGNOFF_REVISIONS))" ] && [ -n "$(filter drop,$(SIGNOFF_REVISIONS))" ]; then \
 	  echo "signoff: both pin-compare"; \
-	  $(MAKE) --no-print-directory pin-compare || failed="$$failed both:pin-compare"; \
+	  $(MAKE) --no-print-directory $(if $(filter 1,$(SIGNOFF_FIX)),FIX=1) pin-compare || failed="$$failed both:pin-compare"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
@@ -485,14 +513,21 @@ signoff:
 # from a clean build.
 ci:
 	$(MAKE) --no-print-directory clean
-	$(MAKE) --no-print-directory -j 5 ci-flow function-trfe_lane function-trfe ci-small ci-drop
+	$(MAKE) --no-print-directory -j 5 ci-flow function-trfe_lane ci-fix ci-small ci-drop
 
-# The final revision's lock, design and bench checks at both levels, and its
-# model's tests, on the patched copy.
-.PHONY: ci-drop
+# Release 1.2's top: lock, design, bench, coverage and mutants, and its model's
+# tests, on its patched copy of the base.
+.PHONY: ci-fix ci-drop
+ci-fix:
+	$(MAKE) --no-print-directory FIX=1 function-trfe model-test reset-x elaborate
+
+# The final revision's lane and its release 1.2 top: lock, design and bench,
+# and the model's tests, on the patched copies.
 ci-drop:
-	$(MAKE) --no-print-directory REV=drop FUNCTION_CHECKS=lock,design,bench FUNCTION_THREADS_trfe=3 \
-	  function-trfe_lane function-trfe model-test
+	$(MAKE) --no-print-directory REV=drop FUNCTION_CHECKS=lock,design,bench \
+	  function-trfe_lane
+	$(MAKE) --no-print-directory REV=drop FIX=1 FUNCTION_CHECKS=lock,design,bench FUNCTION_THREADS_trfe=3 \
+	  function-trfe model-test
 
 ci-small: model-test elaborate macro-bench reset-x
 

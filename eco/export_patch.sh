@@ -8,10 +8,13 @@
 # fix.patch is release 1.2's change. make applies it to the base and to the
 # final revision, whose own changes lie close to it in places, so it keeps
 # one line of context, which patch then matches in both.
-# Usage: eco/export_patch.sh WORKTREE [drop|fix]
+# A third argument names the commit of the worktree that holds the sources
+# the patch applies to, where the change is committed on top of it.
+# Usage: eco/export_patch.sh WORKTREE [drop|fix] [BASE_COMMIT]
 set -euo pipefail
 tree=$1
 name=${2:-drop}
+base=${3:-}
 paths=(rtl tb model tests designs)
 case $name in
   drop)
@@ -32,7 +35,7 @@ git -C "$tree" add --intent-to-add -- "${paths[@]}"
   echo "$title"
   echo "Written by eco/export_patch.sh $origin; make applies it with patch -p1."
   echo
-  git -C "$tree" diff --no-color --unified=$context -- "${paths[@]}"
+  git -C "$tree" diff --no-color --unified=$context $base -- "${paths[@]}"
 } > $patch
 git -C "$tree" reset --quiet -- "${paths[@]}"
 test -s $patch

@@ -23,7 +23,18 @@ proc mark_touched {net} {
   }
 }
 
+# The database keeps bus brackets in instance names escaped, as the DEF
+# writes them; a new register's name from the netlist gets the same form, or
+# its pins lose their parasitics at sign-off.
+proc db_name {name} {
+  if {[string first "\\" $name] >= 0} {
+    return $name
+  }
+  return [string map {"\[" "\\\[" "\]" "\\\]"} $name]
+}
+
 proc new_inst {name master_name} {
+  set name [db_name $name]
   set master [$::db findMaster $master_name]
   if {$master eq "NULL"} {
     error "fix netlist: no master $master_name"
@@ -38,6 +49,9 @@ proc new_inst {name master_name} {
 
 proc find_inst {name} {
   set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [db_name $name]]
+  }
   if {$inst eq "NULL"} {
     error "fix netlist: no instance $name in the database"
   }

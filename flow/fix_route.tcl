@@ -67,10 +67,19 @@ detailed_route -output_drc $reports/fix_route_drc.rpt -verbose 1
 set antennas [check_antennas -report_file $reports/fix_route_antennas.txt]
 puts "fix route: $antennas antenna violations"
 
-save_stage route
-
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_scenes fix-route
+
+# Setup left short on the routed wires is closed by threshold swaps alone,
+# which keep every outline, pin and wire. The new logic's extra load on the
+# released nets took up to 10 ps from the period's paths in the base.
+if {[worst_slack -max] < $route_setup_margin} {
+  repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin $route_setup_margin
+  report_scenes fix-swap
+}
+report_thresholds fix-route
+
+save_stage route
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $reports/fix_route_setup.txt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/fix_route_hold.txt

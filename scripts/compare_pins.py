@@ -13,6 +13,7 @@ import sys
 
 LANE = "trfe_lane"
 TOP = "trfe"
+RELEASE = ""
 
 # Points of a macro of width w and height h in each DEF orientation, as
 # placed with its lower left corner at the origin.
@@ -245,9 +246,14 @@ def read_lef_macro(path, macro):
     return pins, (nanometres(size.group(1)), nanometres(size.group(2)))
 
 
+def top_folder(build):
+    """The routed top's folder, which a later release keeps in a folder of its own."""
+    return os.path.join(build, RELEASE, TOP)
+
+
 def lane_lef_of_top(build):
     """The lane LEF that the routed top read, as its views listing names it."""
-    listing = os.path.join(build, TOP, "final_views.txt")
+    listing = os.path.join(top_folder(build), "final_views.txt")
     found = [line.split()[1] for line in read_text(listing).splitlines()
              if len(line.split()) == 2 and line.split()[0] == "lef" and line.split()[1].endswith(f"/{LANE}.lef")]
     if len(found) != 1:
@@ -259,7 +265,7 @@ def lanes_in_top(build):
     """Every lane pin as the top sees it: the lane LEF's shapes where the top's DEF places each lane."""
     lef = lane_lef_of_top(build)
     pins, (width, height) = read_lef_macro(lef, LANE)
-    placed = read_def_macros(os.path.join(build, TOP, "final.def"), LANE)
+    placed = read_def_macros(os.path.join(top_folder(build), "final.def"), LANE)
     seen = {}
     for instance, (x, y, orientation) in sorted(placed.items()):
         if orientation not in ORIENTATIONS:
@@ -278,10 +284,10 @@ def lanes_in_top(build):
 
 def sources(build):
     """(level, source, files, reader) for each pin list of a revision."""
-    top_def = os.path.join(build, TOP, "final.def")
-    top_lef = os.path.join(build, "handoff", TOP, f"{TOP}.lef")
+    top_def = os.path.join(top_folder(build), "final.def")
+    top_lef = os.path.join(build, RELEASE, "handoff", TOP, f"{TOP}.lef")
     lane_def = os.path.join(build, LANE, "final.def")
-    lane_lef = os.path.join(build, "handoff", LANE, f"{LANE}.lef")
+    lane_lef = os.path.join(build, RELEASE, "handoff", LANE, f"{LANE}.lef")
     return [
         (TOP, "routed DEF", lambda: [top_def], lambda: read_def_pins(top_def)),
         (TOP, "abstract LEF", lambda: [top_lef], lambda: read_lef_macro(top_lef, TOP)),
@@ -367,7 +373,10 @@ def main():
     parser.add_argument("base", help="build folder of the base revision")
     parser.add_argument("final", help="build folder of the final revision")
     parser.add_argument("--table", required=True, help="reStructuredText table to write")
+    parser.add_argument("--release", default="", help="folder of a later release's top and hand-off in each build folder")
     args = parser.parse_args()
+    global RELEASE
+    RELEASE = args.release
     try:
         summary, differences, files = compare(args.base, args.final)
     except (Unreadable, ValueError, IndexError) as error:

@@ -313,6 +313,23 @@ class Cones:
             stack.pop()
         return self.values[net]
 
+    def leaves(self, net):
+        """The leaves of a net's cone."""
+        found, seen, stack = set(), set(), [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            leaf = self.leaf(current)
+            if leaf is not None:
+                found.add(leaf)
+                continue
+            name, _ = self.netlist.driver[current]
+            master, pins = self.netlist.cells[name]
+            stack.extend(pin_net for pin, pin_net in pins.items() if self.directions[master][pin] == "INPUT")
+        return found
+
     def gates(self, net, found):
         """Gates of a net's cone, each after the gates that drive it."""
         stack = [(net, False)]
@@ -440,6 +457,14 @@ def main():
             continue
         if pin in CLOCK_PINS:
             raise SystemExit(f"eco_cones: {owner} changes its clock, which is not handled")
+        # A cone that reads a new register has changed, however rarely random
+        # patterns show it: one trial's integrator kept two top bits whose
+        # difference lies near saturation alone.
+        reads_new = sorted(leaf[1] for leaf in new_cones.leaves(net) if leaf[0] == "pin" and leaf[1] in added)
+        if reads_new:
+            changed.append(end)
+            reasons[end] = f"reads the new register {reads_new[0]}"
+            continue
         # Synthesis restructures many cones that the change does not reach.
         # Those that agree on every random pattern keep their cells, and the
         # sign-off's equivalence check proves them with the rest.

@@ -147,3 +147,16 @@ input_ns = [0.0, 4.0]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "registers are word aligned, a transfer is taken in its setup phase so the access phase's penable adds nothing, and no register field reaches above bit 26"
+
+# Two branches that no input reaches, in logic that release 1.2 leaves as it
+# was: the first instant of a beat lies below the beat's end, since tau
+# stays below P and P below 22119, and the read-back slot counts 0 to 2.
+[[coverage.exclude]]
+module = "loop_nco"
+text = ["if (!before_end[1])", "first_out = instant[1]"]
+reason = "tau + P stays below the beat's end (6 x 8192), because tau is below P and P at most 22118"
+
+[[coverage.exclude]]
+module = "lane_lms"
+text = ["default: slot_data"]
+reason = "the read-back slot counts 0, 1, 2 and returns to 0, so slot 3 never occurs"
