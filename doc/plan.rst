@@ -149,10 +149,12 @@ For every ``ted`` of a running reader, with ``KP`` and ``KI`` from
 
 | ``prop = ted >>> KP``
 | ``P = clamp(Pnom + prop + (sat_24(integ + ((ted * 256) >>> KI)) >>> 8), 12288, 22118)``
-| ``integ = sat_24(integ + ((ted * 256) >>> KI) + ((f * 256) >>> KI))``
+| ``integ = sat_24(integ + ((ted * 256) >>> KI) + ((f * 256 + 2^KI) >>> (KI + 1)))``
 
 ``integ`` on the right is its value before the update, and ``f`` is the
 delay hold's term of the reader (release 1.2, below), 0 in release 1.1. The
+third operand is half of ``f`` in the detector's units, rounded to the
+nearest integrator step. The
 limits are 1.5 and 2.7 samples per bit. While the reader is stopped,
 ``integ`` and ``prop`` are 0 and ``P`` follows ``clamp(Pnom)`` in every cycle.
 
@@ -271,10 +273,16 @@ before. A request raised while a reader's part of a sweep is under way
 therefore waits for that reader's next sweep, whose sums are all taken with
 one ``c``. The loop filter of reader ``r`` adds
 
-``f_r = H_r >>> 1`` while ``LMS_EN`` of the reader is set, its request and
+``f_r = H_r`` while ``LMS_EN`` of the reader is set, its request and
 armed bits are clear and ``MAIN_TAP`` is below ``T``, and 0 otherwise,
 
-to its integrator alone, as ``f`` in the loop filter's formulas. ``prop`` and
+to its integrator alone, as ``f`` in the loop filter's formulas, where it
+counts as ``f_r / 2`` in the detector's units. The term is rounded to the
+nearest integrator step and not floored. A floored term leans by half a
+step, and with ``KI`` = 12, where the step is a sixteenth of a detector
+unit, that bias alone held the NCO 0.28 to 0.47 samples off under the 1000
+ppm offset in ``LongRuns``, against a bound of 0.25. Rounded, the largest
+offset is 0.21 samples. ``prop`` and
 the period are formed as in release 1.1, from ``integ`` as it stood before
 the update, so the term reaches the period through ``integ`` one update
 later. ``f_r`` is formed from registers and taken as it stands in the cycle
@@ -301,9 +309,12 @@ phase. In model runs that are not kept in the repository, all or half of
 ``H_r`` added to ``ted`` as a whole lost lock under the ramp, as the second
 loop through adaptation overshot, and a quarter lost lock in one falling ramp
 at 1.8 samples a bit and left an NCO offset near 0.25 samples with ``KI`` =
-12. Half of ``H_r`` on the integrator alone keeps lock in every run of
-:doc:`verification` (``MainTap``), over 200,000 beats at 1.8, 2.2 and 2.4
-samples a bit.
+12. Adding ``H_r`` to ``integ`` as it stands, which is the same term at
+``KI`` = 7, made it sixteen times stronger against the detector at ``KI`` =
+12 and raised the phase spread under the offset to 0.22 samples, against the
+test's bound of 0.1. Half of ``H_r`` on the integrator alone, scaled with
+``KI`` and rounded, keeps lock in every run of :doc:`verification`
+(``LongRuns``), over 200,000 beats at 1.8, 2.2 and 2.4 samples a bit.
 
 The sign of ``W`` turns the term around for an equalizer of negative gain,
 whose moment moves the other way under a delay. An equalizer whose gain is
@@ -337,7 +348,7 @@ adaptation: the slicer errors, one round of at least 32 issues, the update
 and the sweep of ``2T`` copies. The cost is one 5 x 10-bit multiplier, an
 18-bit and a 14-bit adder shared by both readers, per reader an 18-bit
 reference, a 7-bit drift and two rebase bits, a 4-bit copy of ``MAIN_TAP``,
-and a shifter and a third operand in each loop filter's integrator: about 90
+and a rounding shifter and a third operand in each loop filter's integrator: about 90
 flip-flops and a few hundred gates at the top, and nothing in the lanes. The
 drift is formed an edge after the sums so that the multiplier's adder and the
 saturation each end at a register.
