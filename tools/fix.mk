@@ -42,8 +42,9 @@ $(FIX_STAMPS)/trfe.placement: $(FIX_TOP)/netlist.odb flow/fix_placement.tcl $(FI
 $(FIX_TOP)/placement.odb $(FIX_TOP)/placement.def &: $(FIX_STAMPS)/trfe.placement
 	$(call fix_layout,fix_placement)
 
-$(FIX_STAMPS)/trfe.repair: $(FIX_TOP)/placement.odb flow/fix_repair.tcl $(FIX_MODES) FORCE
+$(FIX_STAMPS)/trfe.repair: $(FIX_TOP)/placement.odb flow/fix_repair.tcl tools/fix_hooks.tcl $(FIX_MODES) FORCE
 	$(call stamp,$(PNR_VERSION) $(TOP_LANE_VIEWS))
+$(FIX_TOP)/repair.odb $(FIX_TOP)/repair.def &: export PNR_HOOKS := tools/fix_hooks.tcl
 $(FIX_TOP)/repair.odb $(FIX_TOP)/repair.def &: $(FIX_STAMPS)/trfe.repair
 	$(call fix_layout,fix_repair)
 
