@@ -75,22 +75,14 @@ foreach inst $new_cells {
   }
 }
 
-# Only new cells move.
-set held {}
-foreach inst [$block getInsts] {
-  if {![is_new $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# New registers hang on the clock net of the nearest register of their own
-# clock.
+# clock of the new registers
+# Each new register goes with the nearest released register of its own
+# clock. Hung straight on that register's leaf net, the new registers of one
+# ECO loaded a few leaves with long wires, up to 152 ps of clock slew at SS,
+# so groups of them get leaf buffers of their own beside the released leaf
+# buffer, on the same parent net, at most leaf_share registers each.
+set leaf_share 16
+set clock_groups [dict create]
 foreach inst $new_cells {
   set siblings [odb::dbStringProperty_find $inst fix_clock]
   if {$siblings eq "NULL"} continue
@@ -110,11 +102,98 @@ foreach inst $new_cells {
   if {$best eq ""} {
     error "fix placement: no register of the clock of [$inst getName] is in the database"
   }
-  set clock_net [[$best findITerm CLK] getNet]
-  [$inst findITerm CLK] connect $clock_net
-  mark_touched $clock_net
+  dict lappend clock_groups [[[$best findITerm CLK] getNet] getName] $inst
   odb::dbProperty_destroy $siblings
 }
+
+proc leaf_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return {}
+}
+
+# Registers split along the wider side until each part fits a leaf.
+proc split_registers {members limit} {
+  if {[llength $members] <= $limit} {
+    return [list $members]
+  }
+  set xs {}
+  set ys {}
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -command [list compare_axis $axis] $members]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_registers [lrange $sorted 0 $half-1] $limit] [split_registers [lrange $sorted $half end] $limit]
+}
+proc compare_axis {axis first second} {
+  expr {[lindex [$first getLocation] $axis] - [lindex [$second getLocation] $axis]}
+}
+
+set leaf_count 0
+foreach {leaf_name members} $clock_groups {
+  set leaf [$block findNet $leaf_name]
+  set driver [leaf_driver $leaf]
+  set driver_master {}
+  if {$driver ne ""} {
+    set driver_master [[[$driver getInst] getMaster] getName]
+  }
+  if {[llength $members] < 4 || ![regexp {^BUF} $driver_master]} {
+    foreach inst $members {
+      [$inst findITerm CLK] connect $leaf
+    }
+    mark_touched $leaf
+    puts "fix placement: [llength $members] new registers on $leaf_name"
+    continue
+  }
+  set parent [[[$driver getInst] findITerm A] getNet]
+  foreach part [split_registers $members $leaf_share] {
+    set buffer_name fix_clock_leaf_$leaf_count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $driver_master] $buffer_name]
+    odb::dbBoolProperty_create $buffer fix_new 1
+    set net [odb::dbNet_create $block fix_clock_net_$leaf_count]
+    $net setSigType CLOCK
+    incr leaf_count
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach inst $part {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      [$inst findITerm CLK] connect $net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+    $buffer setPlacementStatus PLACED
+    lappend new_cells $buffer
+    mark_touched $net
+    puts "fix placement: $buffer_name ($driver_master) beside the driver of $leaf_name for [llength $part] new registers"
+  }
+  mark_touched $parent
+}
+
+# Only new cells move.
+set held {}
+foreach inst [$block getInsts] {
+  if {![is_new $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
 foreach inst $new_cells {
   foreach term [$inst getITerms] {
