@@ -48,7 +48,7 @@ FIX_BUILD := $(BUILD)/fix
 FIX_SRC := $(FIX_BUILD)/src/
 FIX_TOP := $(FIX_BUILD)/trfe
 FIX_STAMPS := $(FIX_BUILD)/stamps
-FIX_PATCHES := $(if $(filter drop,$(REV)),eco/drop.patch) eco/fix.patch
+FIX_PATCHES := $(if $(filter drop,$(REV)),eco/drop.patch) eco/fix.patch $(if $(filter drop,$(REV)),eco/fix_drop.patch)
 else ifneq ($(FIX),)
 $(error FIX is 1 or empty, not $(FIX))
 endif

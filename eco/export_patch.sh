@@ -10,7 +10,9 @@
 # one line of context, which patch then matches in both.
 # A third argument names the commit of the worktree that holds the sources
 # the patch applies to, where the change is committed on top of it.
-# Usage: eco/export_patch.sh WORKTREE [drop|fix] [BASE_COMMIT]
+# fix_drop.patch holds what release 1.2 changes in the final revision's own
+# bench, tests and cases; make applies it after drop.patch and fix.patch.
+# Usage: eco/export_patch.sh WORKTREE [drop|fix|fix_drop] [BASE_COMMIT]
 set -euo pipefail
 tree=$1
 name=${2:-drop}
@@ -25,6 +27,10 @@ case $name in
     title="Release 1.2 of Viviers-TRFE: the change to the top, built into each revision's routed top as an ECO."
     origin="against the base; it also applies after drop.patch"
     context=1 ;;
+  fix_drop)
+    title="Release 1.2 on the final revision: its own bench, model tests and cases with the change to the top."
+    origin="against the final revision with fix.patch applied"
+    context=3 ;;
   *)
     echo "export_patch.sh: no patch named $name" >&2
     exit 1 ;;
