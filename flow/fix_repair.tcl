@@ -48,13 +48,60 @@ foreach net [$block getNets] {
   lappend held_nets $net
 }
 
+# Clock nets and the new leaf buffers stay as placed, the buffers at the
+# size of the released leaf buffer beside them. Changed by setup repair,
+# they moved the parent net's other leaves, and with them hold on the
+# released port paths, and the repair was taken back for it.
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend clock_cells $net
+  }
+}
+foreach inst [$block getInsts] {
+  if {![is_new $inst]} continue
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {[$term isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      $inst setDoNotTouch 1
+      $net setDoNotTouch 1
+      lappend clock_cells $inst $net
+    }
+  }
+}
+
+# A released end that misses hold on the global route would stop hold
+# repair at its held net, and setup repair of the new logic is then taken
+# back for the hold that it costs. The nets into such ends are let go so
+# that hold repair can pad them. Most are ADC captures: the port delays
+# refer to the mean clock arrival at the registers, which the new
+# registers' own leaves bring a few picoseconds earlier.
+set hold_ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+foreach path $hold_ends {
+  set pin [get_property $path endpoint]
+  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  if {$net eq "NULL" || ![$net isDoNotTouch]} continue
+  $net setDoNotTouch 0
+  mark_touched $net
+  set held_nets [lsearch -all -inline -not -exact $held_nets $net]
+  puts "fix repair: [get_full_name $pin] misses hold by [format %.1f [get_property $path slack]] ps, its net is let go"
+}
+
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $route_setup_margin
 
 foreach inst $held_cells {
   $inst setDoNotTouch 0
+}
+foreach object $clock_cells {
+  $object setDoNotTouch 0
 }
 foreach net $held_nets {
   $net setDoNotTouch 0
@@ -89,7 +136,7 @@ puts "fix repair: [llength $changed] cells added or resized"
 
 estimate_parasitics -global_routing
 report_scenes fix-repair
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/fix_repair_setup.txt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/fix_repair_hold.txt
+report_checks -scenes func_SS -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/fix_repair_setup.txt
+report_checks -scenes func_FF -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/fix_repair_hold.txt
 
 save_stage repair

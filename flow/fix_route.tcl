@@ -80,9 +80,9 @@ if {[worst_slack -max] < $route_setup_margin} {
 report_thresholds fix-route
 
 save_stage route
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+report_checks -scenes func_SS -path_delay max -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $reports/fix_route_setup.txt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/fix_route_hold.txt
+report_checks -scenes func_FF -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/fix_route_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/fix_route_electrical.txt
 
 # A negative slack on the routed wires fails the stage.
