@@ -40,11 +40,27 @@ except = ["_18900_", "_18901_", "_18902_", "_18903_", "_18904_", "_18905_",
   "_18914_", "_18915_", "_18916_", "_18917_", "_18918_", "_18919_", "_18920_",
   "_18921_", "_18922_", "_18923_", "_18926_", "_18930_", "_18934_", "_18935_",
   "_18936_", "_18938_", "_18939_", "_18940_", "_18941_", "_18942_", "_18943_",
-  "_18944_", "_18945_", "_18946_", "_18947_", "rebuffer11426",
-  "rebuffer11427", "rebuffer11586", "rebuffer11587", "rebuffer11615",
-  "rebuffer11616", "rebuffer1454", "rebuffer4643", "rebuffer4645",
-  "rebuffer5860", "rebuffer7135", "rebuffer738", "rebuffer759",
-  "rebuffer7975", "rebuffer9152"]
+  "_18944_", "_18945_", "_18946_", "_18947_", "_21974_", "_21976_", "_21977_",
+  "_21978_", "_21980_", "_21982_", "_21983_", "_21985_", "_21986_", "_21987_",
+  "_21988_", "_21989_", "_21990_", "_21991_", "_21993_", "_21994_", "_21995_",
+  "_21996_", "_21997_", "_21998_", "_21999_", "_22001_", "_22003_", "_22005_",
+  "_22010_", "_22033_", "_22038_", "_22054_", "_22057_", "_22059_", "_22106_",
+  "_22144_", "_22145_", "_22147_", "_22148_", "_22149_", "_22150_", "_22151_",
+  "_22152_", "_22153_", "_22154_", "_22155_", "_22157_", "_22158_", "_22159_",
+  "_22160_", "_22161_", "_22162_", "_22163_", "_22165_", "_22166_", "_22169_",
+  "_22173_", "_22174_", "_22177_", "_22180_", "_22183_", "_22186_", "_22189_",
+  "_22191_", "_22194_", "_22199_", "_22205_", "_22208_", "_22210_", "_22235_",
+  "_22237_", "_22238_", "rebuffer11426", "rebuffer11427", "rebuffer11586",
+  "rebuffer11587", "rebuffer11615", "rebuffer11616", "rebuffer1273",
+  "rebuffer1454", "rebuffer4040", "rebuffer4167", "rebuffer4185",
+  "rebuffer4398", "rebuffer4399", "rebuffer4489", "rebuffer4643",
+  "rebuffer4645", "rebuffer4674", "rebuffer4798", "rebuffer4801",
+  "rebuffer4867", "rebuffer5083", "rebuffer5113", "rebuffer5114",
+  "rebuffer5147", "rebuffer5186", "rebuffer5187", "rebuffer5860",
+  "rebuffer7132", "rebuffer7135", "rebuffer738", "rebuffer759",
+  "rebuffer7684", "rebuffer7975", "rebuffer9152", "remap10432", "remap10433",
+  "remap10461", "remap10462", "remap10463", "remap10473", "remap8440",
+  "remap8917", "remap9133"]
 reason = "gates of the changed ends' old cones, left without loads and swept by the ECO"
 
 # The top's own flops become scan flops after the floorplan and are
@@ -153,7 +169,7 @@ reason = "registers are word aligned, a transfer is taken in its setup phase so 
 # stays below P and P below 22119, and the read-back slot counts 0 to 2.
 [[coverage.exclude]]
 module = "loop_nco"
-text = ["if (!before_end[1])", "first_out = instant[1]"]
+text = ["if (!before_end[1])"]
 reason = "tau + P stays below the beat's end (6 x 8192), because tau is below P and P at most 22118"
 
 [[coverage.exclude]]
