@@ -70,7 +70,12 @@ proc find_iterm {inst_name pin} {
 
 # A new register keeps the names of the registers on its own clock, and the
 # placement hangs it on the clock net of the nearest one.
+# New registers are made as their scan twins at once, as the released
+# flops were; the placement stitches them into the chains.
 proc fix_register {name master siblings} {
+  if {[regexp {^(\w+)_ASAP7_75t_(R|L|SL)$} $master -> base vt] && [dict exists $::scan_twins $base]} {
+    set master [dict get $::scan_twins $base]_ASAP7_75t_$vt
+  }
   set inst [new_inst $name $master]
   odb::dbStringProperty_create $inst fix_clock $siblings
   incr ::registers_added
@@ -93,12 +98,22 @@ proc fix_named {name} {
   return [$::block findNet $name]
 }
 
+# An input port of the released top meets a buffer before any logic, and
+# the new logic reads the buffer's output as the released logic does.
 proc fix_port {name} {
   set term [$::block findBTerm $name]
   if {$term eq "NULL"} {
     error "fix netlist: no port $name"
   }
-  return [$term getNet]
+  set net [$term getNet]
+  set loads [lmap load [$net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+  if {[llength $loads] == 1} {
+    set buffer [[lindex $loads 0] getInst]
+    if {[regexp {^BUF} [[$buffer getMaster] getName]]} {
+      return [[$buffer findITerm Y] getNet]
+    }
+  }
+  return $net
 }
 
 # The net on a register's, clock gate's or macro's output; an output that

@@ -83,6 +83,7 @@ foreach inst $new_cells {
 # buffer, on the same parent net, at most leaf_share registers each.
 set leaf_share 16
 set clock_groups [dict create]
+set nearest [dict create]
 foreach inst $new_cells {
   set siblings [odb::dbStringProperty_find $inst fix_clock]
   if {$siblings eq "NULL"} continue
@@ -103,6 +104,7 @@ foreach inst $new_cells {
     error "fix placement: no register of the clock of [$inst getName] is in the database"
   }
   dict lappend clock_groups [[[$best findITerm CLK] getNet] getName] $inst
+  dict set nearest $inst $best
   odb::dbProperty_destroy $siblings
 }
 
@@ -194,6 +196,75 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# scan of the new registers
+# Each takes the scan enable of its nearest released register, and each
+# joins the top chain of its clock whose end lies nearest. The new flops go
+# between the chain's end and its output buffer, in the order of a walk
+# from the end to the nearest flop not yet taken.
+proc distance {first second} {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  expr {abs($x1 - $x2) + abs($y1 - $y2)}
+}
+set chain_ends [dict create]
+foreach chain [dict get $scan_chains clk] {
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  set buffer [lindex [lmap term [[$output getNet] getITerms] { expr {[$term isOutputSignal] ? [$term getInst] : [continue]} }] 0]
+  set tail [[$buffer findITerm A] getNet]
+  set last [lindex [lmap term [$tail getITerms] { expr {[$term isOutputSignal] ? [$term getInst] : [continue]} }] 0]
+  if {$last eq ""} {
+    error "fix placement: scan_out\[$chain\] has no driver behind its buffer"
+  }
+  dict set chain_ends $chain [list $last $buffer]
+}
+set joining [dict create]
+dict for {inst best} $nearest {
+  if {[$inst findITerm SI] eq "NULL"} {
+    error "fix placement: [$inst getName] has no scan twin"
+  }
+  set enable [[$best findITerm SE] getNet]
+  [$inst findITerm SE] connect $enable
+  mark_touched $enable
+  set chosen {}
+  dict for {chain end} $chain_ends {
+    set gap [distance $inst [lindex $end 0]]
+    if {$chosen eq "" || $gap < $chosen_gap} {
+      set chosen $chain
+      set chosen_gap $gap
+    }
+  }
+  dict lappend joining $chosen $inst
+}
+dict for {chain members} $joining {
+  lassign [dict get $chain_ends $chain] previous buffer
+  set net [[$buffer findITerm A] getNet]
+  while {[llength $members]} {
+    set next [lindex $members 0]
+    foreach inst $members {
+      if {[distance $inst $previous] < [distance $next $previous]} {
+        set next $inst
+      }
+    }
+    set members [lsearch -all -inline -not -exact $members $next]
+    [$next findITerm SI] connect $net
+    mark_touched $net
+    set qn [$next findITerm QN]
+    set net [$qn getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block [$next getName]_scan]
+      $net setSigType SIGNAL
+      $qn connect $net
+    }
+    set previous $next
+  }
+  set old [[$buffer findITerm A] getNet]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  mark_touched $old
+  mark_touched $net
+  puts "fix placement: [llength [dict get $joining $chain]] new flops end chain $chain"
+}
 
 foreach inst $new_cells {
   foreach term [$inst getITerms] {
