@@ -12,7 +12,8 @@ requirements and the plan, and rows D8 to D11 from the same kind of review
 of release 1.1's change to the correction. Rows H1 to H9 came from the same
 kind of review of release 1.2's delay hold, made on the plan's first text of
 it before the change went into the design, and rows H10 to H12 from a
-second such reading of the revised text. The plan's present text carries
+second such reading of the revised text. Row H13 came from the model's
+long runs of the term scaled by ``KI``. The plan's present text carries
 their fixes. The last column names the test
 or run that covers the row, and says where it has not run yet.
 
@@ -310,10 +311,11 @@ or run that covers the row, and says where it has not run yet.
        the window.
      - minor
      - The plan gives the settling point and says that the hold suits the
-       settings that track a ramp. Adding the drift after the ``KI`` shift
-       would make the move independent of ``KI``, but it puts an adder after
-       the shifter in the loop's longest path and was not modelled, so it was
-       not taken.
+       settings that track a ramp. Adding the drift to the integrator as it
+       stands would make the move independent of ``KI``. In the model that
+       term is sixteen times stronger against the detector at ``KI`` = 12 and
+       raised the phase spread under the offset to 0.22 samples against the
+       bound of 0.1, so it was not taken.
      - model long runs (``KI`` = 7 under the ramp, ``KI`` = 12 with the
        offset); the ramp with ``KI`` = 12 is not run
    * - H4
@@ -390,6 +392,17 @@ or run that covers the row, and says where it has not run yet.
      - note
      - The reset section names the exception.
      - bench runs ``reset_core`` and ``hold``
+   * - H13
+     - The term scaled by ``KI`` was floored, so it leaned by half an
+       integrator step. At ``KI`` = 12 the step is a sixteenth of a detector
+       unit and the term has few levels, and in the long runs that lean alone
+       held the NCO 0.28 to 0.47 samples off under the 1000 ppm offset,
+       against the bound of 0.25.
+     - minor
+     - The term is rounded to the nearest integrator step. Its rounding bit
+       joins the integrator's sum as a carry, so no adder stands ahead of
+       the shifter.
+     - model ``LongRuns.test_weak_integrator`` (largest offset 0.21 samples)
    * - P1
      - With three beats a word, a beat's read meets the write of a later beat
        to the same word in one cycle whatever the write delay, once bubbles

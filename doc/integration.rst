@@ -40,10 +40,21 @@ a level:
      - the lane's GDS, netlist, SPEF by corner and constraints by mode, its
        abstract (``trfe_lane.lef``) and its timing views at SS, TT and FF
 
+Release 1.2 changes the top alone, as an ECO on each revision's routed top
+of release 1.1 (:doc:`plan`, Delay hold). ``make FIX=1 handoff`` writes the
+base's release 1.2 views to ``build/fix/handoff`` and ``make REV=drop FIX=1
+handoff`` the final revision's to ``build/drop/fix/handoff``, with the same
+files. The lane and its views are release 1.1's in both revisions, and so
+are the outline, the pins and the place of every released cell. Software
+tells the releases apart by ``ID`` (:doc:`interface`): bits 7:4 read 1 in
+release 1.2 and 0 before.
+
 ``make pin-compare`` compares the two revisions pin by pin: the name,
 direction, layer, shape and place of every pin in each level's routed DEF
 and abstract, and the lanes' pins as the top reads them. It writes
-``build/handoff/pin_compare.rst`` and fails on any difference.
+``build/handoff/pin_compare.rst`` and fails on any difference. With
+``FIX=1`` it compares the release 1.2 views and writes
+``build/fix/handoff/pin_compare.rst``.
 
 Chip timing can take the block's views, or run flat: the top's netlist and
 SPEF with the lane's netlist and SPEF under each ``u_laneN``

@@ -270,8 +270,37 @@ in every record. The model time is for one case on one core.
        testbench
      - R7
 
+   * - ``hold``
+     - 3,326
+     - 1.9 s
+     - release 1.2's delay hold: a rising bit rate at ten times the design
+       ramp on both readers, reader B on negated taps so that its tap sum
+       and drift take the other sign; ``LMS_EN`` of reader A cleared and set
+       again during the ramp; reader B stopped and started with adaptation
+       on; a tap write, which rebases its own reader; ``MAIN_TAP`` one
+       earlier and back, which rebases both; last, ``KP = KI = 15``,
+       ``MU = 1`` and nominal periods 1% off, which drive both drifts to
+       both of their limits
+     - H1, H2, H4, H5, H7, H11, H12
+   * - ``main_tap``
+     - 1,784
+     - 2.0 s
+     - the hold with ``MAIN_TAP`` at 0 and ``T - 1`` (fitted taps with
+       their main lobe there), at ``T`` and at 15, where the term must stay
+       0; then every tap at 511 on reader A and -512 on reader B with
+       ``MAIN_TAP`` 0 and 15, the largest moments that the sums can meet
+     - H5, H6
+
 ``python3 model/gen_cases.py --taps 8 --out DIR`` writes the same cases for
 another tap count.
+
+Release 1.2 added the cases ``hold`` and ``main_tap`` and generated every
+other case again. Each of them adapts with the hold on, so the detector
+outputs moved in all eight, and so did the reads of the integrators and the
+taps, except that ``extremes`` moved only in its integrator reads and
+``bank`` only in its tap reads. Their record counts and segments are release 1.1's. The
+model of release 1.1 still writes release 1.1's files exactly, so the
+differences come from the hold alone.
 
 Testbench checks
 ----------------
@@ -353,9 +382,21 @@ deliberately broken input.
        one an interval
      - R15
    * - ``Adaptation``
-     - from taps detuned in gain and shape the slicer error falls from about
-       31 to 11 LSB in 2,500 beats with the main tap held
+     - from taps detuned in gain and shape the slicer error falls below 0.7
+       of its start and below 14 LSB in 2,500 beats with the main tap held:
+       31.7 to 11.1 LSB on reader A and 33.5 to 11.3 LSB on reader B with the
+       hold (11.8 and 13.2 without it; release 1.2's floored term gave 11.3
+       and 13.7)
      -
+   * - ``AdaptationSeeds``
+     - the same start over eight more seeds, with the hold and without it:
+       every run converges, and the hold may raise a reader's mean final
+       error by at most 0.3 LSB. It does not: reader A averages 11.79 LSB
+       with the hold against 11.29 without (6 of 8 seeds worse), reader B
+       13.33 against 13.38. The test is marked as an expected failure and
+       stays in as a listed miss (review row H10: a change of the taps'
+       gain reads as a delay)
+     - H10
    * - ``MainTap``
      - 30,000 beats at 2.2 samples a bit with a 1000 ppm offset, loop and
        adaptation on: with the main tap held the NCO's mean offset stays
@@ -363,7 +404,29 @@ deliberately broken input.
        the constraint the offset drifts steadily to 0.46 samples and the
        largest tap moves
      - R3
-   * - ``Asymmetry``
+   * - ``DelayHold``
+     - both readers under a rising bit rate of 0.04% per 1,000 bits at 2.2
+       samples a bit for 36,000 beats, ``KI`` = 7: without the hold the
+       largest tap leaves the main tap and the NCO's mean offset passes 0.3
+       samples; with it the largest tap stays the main tap, the offset stays
+       within 0.25 samples and the spread within 0.1
+     - R3, H1, H8
+   * - ``NegativeGain``
+     - the same ramp with negated taps keeps lock with the hold, and loses it
+       when the drift ignores the sign of the tap sum
+     - H2
+   * - ``LongRuns`` (``make model-long``, outside CI)
+     - 200,000 beats for each reader pair at 1.8, 2.2 and 2.4 samples a bit:
+       the rising ramp (``KI`` = 7), the falling ramp at 2.2 and 2.4, and a
+       1000 ppm offset with ``KI`` = 12 on reader A and -1000 ppm on reader
+       B, each with the hold and without it. With the hold the largest tap
+       stays the main tap (within one tap in the falling ramp at 2.4), the
+       offset stays within 0.25 samples and the spread within 0.1 (0.1 from
+       the second tenth on under the offset, while the weak integrator
+       pulls it in); without it the lobe moves or the offset passes 0.3
+       samples on at least one reader of every rising ramp and offset run
+     - R3, H3, H9, H13
+
      - the final revision's sign-sign update of ``a`` with the rule of
        :doc:`plan`, in a behavioural loop over 300,000 channel samples:
        the median of ``x^2`` is the reset value of ``θ``; with ``c`` one LSB
@@ -373,12 +436,19 @@ deliberately broken input.
        ``a`` beyond 0.005 and 0.05
      - R17
 
-The constraint bounds the drift that noise and frequency offsets cause with
-the loop settings above. It does not hold the delay against a lasting phase
-lag of the loop. In the model a frequency ramp of 0.04% per 1,000 bits, or an
-integrator weakened to ``KI = 12``, moves the main lobe two taps early within
-about 20,000 beats even with the main tap held, because the other taps build
-a new lobe beside it.
+Holding the main tap alone bounds the drift that noise and frequency
+offsets cause with the loop settings above, but not against a lasting phase
+lag of the loop. In release 1.1's model a frequency ramp of 0.04% per 1,000
+bits, or an integrator weakened to ``KI = 12``, moved the main lobe two taps
+early within about 20,000 beats even with the main tap held, because the
+other taps built a new lobe beside it. Release 1.2's delay hold closes this
+(:doc:`plan`, Delay hold). ``DelayHold`` keeps the failing case in CI with
+the hold off, and ``LongRuns`` gives both settings ten times the time to
+drift. Its last run is recorded in ``runs/021_release.rst``: with the hold
+the largest offset is 0.207 samples (2.4 samples a bit under the offset,
+first tenth), the largest spread from the second tenth on 0.083 samples, and
+the drift reaches its limits of 63 and -64 in every run. The ramp with
+``KI`` = 12 is not run.
 
 Final revision
 --------------
