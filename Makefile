@@ -72,14 +72,17 @@ all: lane top
 # else.
 ifeq ($(REV),drop)
 ECO_SOURCES := $(shell find rtl tb model tests designs -type f ! -path '*/__pycache__/*')
+# The recipe runs after FIX=1 has pointed SRC at release 1.2's copy, so it
+# names the drop's copy by a variable of its own.
+DROP_SRC := $(SRC)
 $(SRC)sources.mk: eco/drop.patch $(ECO_SOURCES)
-	rm -rf $(SRC)
-	mkdir -p $(SRC)
-	cp -r rtl tb model tests designs $(SRC)
-	patch -p1 -s -d $(SRC) < eco/drop.patch
-	sed -i 's#"\(rtl\|tb\|model\|tests\)/#"$(SRC)\1/#' $(SRC)designs/*.json
-	sed -i 's#"tests/cases/"#"$(SRC)tests/cases/"#' $(SRC)tb/trfe_tb.sv
-	grep -q '"$(SRC)tests/cases/"' $(SRC)tb/trfe_tb.sv
+	rm -rf $(DROP_SRC)
+	mkdir -p $(DROP_SRC)
+	cp -r rtl tb model tests designs $(DROP_SRC)
+	patch -p1 -s -d $(DROP_SRC) < eco/drop.patch
+	sed -i 's#"\(rtl\|tb\|model\|tests\)/#"$(DROP_SRC)\1/#' $(DROP_SRC)designs/*.json
+	sed -i 's#"tests/cases/"#"$(DROP_SRC)tests/cases/"#' $(DROP_SRC)tb/trfe_tb.sv
+	grep -q '"$(DROP_SRC)tests/cases/"' $(DROP_SRC)tb/trfe_tb.sv
 	echo "# sources of the final revision, patched from the base's" > $@
 include $(SRC)sources.mk
 endif
