@@ -90,6 +90,8 @@ foreach inst $new_cells {
   lassign [$inst getLocation] x y
   set best {}
   set best_distance {}
+  set flop {}
+  set flop_distance {}
   foreach name [$siblings getValue] {
     set other [$block findInst $name]
     if {$other eq "NULL"} continue
@@ -99,12 +101,19 @@ foreach inst $new_cells {
       set best $other
       set best_distance $distance
     }
+    if {[$other findITerm SI] ne "NULL" && ($flop eq "" || $distance < $flop_distance)} {
+      set flop $other
+      set flop_distance $distance
+    }
   }
   if {$best eq ""} {
     error "fix placement: no register of the clock of [$inst getName] is in the database"
   }
   dict lappend clock_groups [[[$best findITerm CLK] getNet] getName] $inst
-  dict set nearest $inst $best
+  if {$flop eq ""} {
+    error "fix placement: no scan flop of the clock of [$inst getName] is in the database"
+  }
+  dict set nearest $inst $flop
   odb::dbProperty_destroy $siblings
 }
 
@@ -198,10 +207,12 @@ foreach inst $held {
 check_placement -verbose
 
 # scan of the new registers
-# Each takes the scan enable of its nearest released register, and each
-# joins the top chain of its clock whose end lies nearest. The new flops go
-# between the chain's end and its output buffer, in the order of a walk
-# from the end to the nearest flop not yet taken.
+# Each takes the scan enable of its nearest released scan flop, not of a
+# clock gate, whose enable pin carries test mode and held four new flops in
+# shift in function mode. Each joins the top chain of its clock whose end
+# lies nearest. The new flops go between the chain's end and its output
+# buffer, in the order of a walk from the end to the nearest flop not yet
+# taken.
 proc distance {first second} {
   lassign [$first getLocation] x1 y1
   lassign [$second getLocation] x2 y2
