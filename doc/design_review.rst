@@ -342,7 +342,13 @@ or run that covers the row, and says where it has not run yet.
      - note
      - A change requests a rebase for both readers in any case, so a write in
        traffic leaves no mixed moment in the term.
-     - bench run ``main_tap``
+     - the final revision's bench run ``asym_writes`` (16 writes of a new
+       ``MAIN_TAP`` in mid-traffic around reader B's arming edge); the
+       base's ``main_tap`` writes ``LMS_CFG`` only between segments. A
+       write that lands between a round's sums and its update is not
+       compared: the design forms the neighbours' steps with ``MAIN_TAP``
+       as each sum arrives and the model at the update, and the case keeps
+       its writes out of that window
    * - H7
      - A reader stopped and restarted keeps its drift, so its acquisition
        starts with the term's bias.
@@ -384,8 +390,10 @@ or run that covers the row, and says where it has not run yet.
      - The request belongs to the cycle that ends at the edge at which the
        master tap takes the value, a copy carries the master tap after the
        edge before it, and ``c`` is ``MAIN_TAP`` after the copy's own edge.
-     - bench run ``hold`` (tap writes during rounds and sweeps), compared
-       record for record with the model
+     - the final revision's bench run ``asym_writes`` (17 tap writes in
+       mid-traffic, landing from 11 edges before to 3 after an arming edge,
+       all but exactly one before), compared record for record with the
+       model; the base's ``hold`` writes a tap only between segments
    * - H12
      - The reset section said that a core reset clears every register, while
        the hold's request bits must be set by it.

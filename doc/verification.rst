@@ -497,14 +497,27 @@ written, read back and restored instead. Three cases are the drop's own:
        takes a write is not known in advance, so the case holds the outputs
        for each of 56 landing edges (``variants.hex``), and the bench keeps
        the one that matches every record and lands between the transfer's
-       setup edge and its end
-     - D5
+       setup edge and its end. Release 1.2 adds 16 writes of ``TAP_A[7]``
+       and one of ``TAP_B[3]`` while both hold terms are in use, each after
+       0 to 15 bubbles more than the last, so that the requests land from
+       11 edges before to 3 edges after reader A's arming edge (all but
+       exactly one edge before), and 16 writes of ``LMS_CFG`` with a new
+       ``MAIN_TAP`` around reader B's arming edge (4 before to 11 after,
+       both sides of it); reads of both integrators, both gains and every
+       tap narrow the variants
+     - D5, H6, H11
    * - ``asym_reset``
      - a core reset with ``adc_valid`` high during adaptation, a core reset
        during bubbles and adaptation from an empty history, and APB resets
        during adaptation, each followed by an access in the first cycle after
        it ends
      - D7
+
+In release 1.2 the final revision's bench plays ``hold`` and then
+``main_tap`` in one run, so that it keeps the sign-off's limit of twelve
+runs. Its own cases were generated again with the hold, and its replay of
+the base cases on the final revision expects the revision in bits 3:0 of
+``ID`` and the release level in bits 7:4.
 
 The model's own tests gained ``Correction`` (the formula over every ``x``
 and ``a`` and several ``c``, its extremes and saturation, the correction as
