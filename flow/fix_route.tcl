@@ -64,6 +64,40 @@ check_supplies fix_route
 
 detailed_route -output_drc $reports/fix_route_drc.rpt -verbose 1
 
+# A marker that the detailed router leaves goes by routing its nets again
+# from new guides. On the final revision two new nets kept an M4 spacing
+# marker through every pass of the first route.
+for {set pass 0} {$pass < 2} {incr pass} {
+  set channel [open $reports/fix_route_drc.rpt]
+  set markers [read $channel]
+  close $channel
+  set names {}
+  foreach {match sources} [regexp -all -inline {srcs: ([^\n]*)} $markers] {
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        lappend names $name
+      }
+    }
+  }
+  set names [lsort -unique $names]
+  if {![llength $names]} break
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      error "fix route: no signal net $name for a marker"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    $net clearGuides
+  }
+  global_route -end_incremental
+  puts "fix route: [llength $names] nets at markers routed again: [join $names { }]"
+  detailed_route -output_drc $reports/fix_route_drc.rpt -verbose 1
+}
+
 set antennas [check_antennas -report_file $reports/fix_route_antennas.txt]
 puts "fix route: $antennas antenna violations"
 
