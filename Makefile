@@ -45,6 +45,7 @@ FIX_SUFFIX :=
 ifeq ($(FIX),1)
 FIX_SUFFIX := _fix
 FIX_BUILD := $(BUILD)/fix
+SIM_BUILD := $(FIX_BUILD)
 FIX_SRC := $(FIX_BUILD)/src/
 FIX_TOP := $(FIX_BUILD)/trfe
 FIX_STAMPS := $(FIX_BUILD)/stamps
