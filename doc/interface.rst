@@ -148,7 +148,9 @@ Addresses are byte addresses. Reads of unused bits return 0.
      - ``ID``
      - ro
      - [31:16] 0x5452, [15:8] ``EQ_TAPS``, [7:4] release level (0 release 1.1,
-       1 release 1.2), [3:0] revision (0 base, 1 drop)
+       1 release 1.2), [3:0] revision (0 base, 1 drop); at 14 taps release
+       1.2 reads 0x54520E10 (base) and 0x54520E11 (drop), release 1.1
+       0x54520E00 and 0x54520E01
    * - 0x008
      - ``PERIOD_A``
      - rw
