@@ -192,6 +192,57 @@ foreach {leaf_name members} $clock_groups {
   mark_touched $parent
 }
 
+# scan enable of the new registers
+# Each takes the scan enable of its nearest released scan flop, not of a
+# clock gate, whose enable pin carries test mode and held four new flops in
+# shift in function mode. The scan enable is constant in both modes, so
+# repair leaves its nets alone, and 43 new flops on one of them drew 470 ps
+# of slew at SS. The new flops of a net therefore get buffers of their own
+# on it, at most enable_share each.
+set enable_share 16
+set enable_buffer BUFx4_ASAP7_75t_R
+set enable_groups [dict create]
+dict for {inst flop} $nearest {
+  if {[$inst findITerm SE] eq "NULL" || [$inst findITerm SI] eq "NULL"} {
+    error "fix placement: [$inst getName] has no scan twin"
+  }
+  dict lappend enable_groups [[[$flop findITerm SE] getNet] getName] $inst
+}
+set enable_count 0
+foreach {enable_name members} $enable_groups {
+  set enable [$block findNet $enable_name]
+  mark_touched $enable
+  if {[llength $members] < 4} {
+    foreach inst $members {
+      [$inst findITerm SE] connect $enable
+    }
+    puts "fix placement: [llength $members] new flops on scan enable $enable_name"
+    continue
+  }
+  foreach part [split_registers $members $enable_share] {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $enable_buffer] fix_scan_enable_$enable_count]
+    odb::dbBoolProperty_create $buffer fix_new 1
+    set net [odb::dbNet_create $block fix_scan_enable_net_$enable_count]
+    $net setSigType SIGNAL
+    incr enable_count
+    [$buffer findITerm A] connect $enable
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach inst $part {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      [$inst findITerm SE] connect $net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+    $buffer setPlacementStatus PLACED
+    lappend new_cells $buffer
+    mark_touched $net
+    puts "fix placement: [$buffer getName] on scan enable $enable_name for [llength $part] new flops"
+  }
+}
+
 # Only new cells move.
 set held {}
 foreach inst [$block getInsts] {
@@ -206,13 +257,10 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# scan of the new registers
-# Each takes the scan enable of its nearest released scan flop, not of a
-# clock gate, whose enable pin carries test mode and held four new flops in
-# shift in function mode. Each joins the top chain of its clock whose end
-# lies nearest. The new flops go between the chain's end and its output
-# buffer, in the order of a walk from the end to the nearest flop not yet
-# taken.
+# scan chains of the new registers
+# Each new flop joins the top chain of its clock whose end lies nearest. The
+# new flops go between the chain's end and its output buffer, in the order
+# of a walk from the end to the nearest flop not yet taken.
 proc distance {first second} {
   lassign [$first getLocation] x1 y1
   lassign [$second getLocation] x2 y2
@@ -231,12 +279,6 @@ foreach chain [dict get $scan_chains clk] {
 }
 set joining [dict create]
 dict for {inst best} $nearest {
-  if {[$inst findITerm SI] eq "NULL"} {
-    error "fix placement: [$inst getName] has no scan twin"
-  }
-  set enable [[$best findITerm SE] getNet]
-  [$inst findITerm SE] connect $enable
-  mark_touched $enable
   set chosen {}
   dict for {chain end} $chain_ends {
     set gap [distance $inst [lindex $end 0]]
