@@ -26,7 +26,7 @@ trfe-base-fix,exceptions,12
 trfe-base-fix,hold_slack_ns,0.00235
 trfe-base-fix,max_delays_ns,11
 trfe-base-fix,period_ns,1
-trfe-base-fix,power_mw,3.46023
+trfe-base-fix,power_mw,118.439
 trfe-base-fix,setup_slack_ns,0.028224
 trfe-base-fix,synth_cells,14073
 trfe-base-fix,timed_endpoints,13279
@@ -58,7 +58,7 @@ trfe-drop-fix,exceptions,12
 trfe-drop-fix,hold_slack_ns,0.009438
 trfe-drop-fix,max_delays_ns,11
 trfe-drop-fix,period_ns,1
-trfe-drop-fix,power_mw,3.8555
+trfe-drop-fix,power_mw,120.528
 trfe-drop-fix,setup_slack_ns,0.02967
 trfe-drop-fix,synth_cells,16509
 trfe-drop-fix,timed_endpoints,15011
