@@ -444,7 +444,7 @@ early within about 20,000 beats even with the main tap held, because the
 other taps built a new lobe beside it. Release 1.2's delay hold closes this
 (:doc:`plan`, Delay hold). ``DelayHold`` keeps the failing case in CI with
 the hold off, and ``LongRuns`` gives both settings ten times the time to
-drift. Its last run is recorded in ``runs/021_release.rst``: with the hold
+drift. Its last run is recorded in ``runs/021_fix_development.rst``: with the hold
 the largest offset is 0.207 samples (2.4 samples a bit under the offset,
 first tenth), the largest spread from the second tenth on 0.083 samples, and
 the drift reaches its limits of 63 and -64 in every run. The ramp with

@@ -352,6 +352,27 @@ command's count of markers beyond a stock block's. Area is the cell count.
      - not rerun
      - not run
      - 192 added, 53 removed
+   * - :doc:`021 <021_fix_development>`
+     - ``befcbc2``, base
+     - top, ECO on a development build's release 1.1 top
+     - partial sign-off passes; on the released top the route stage misses
+       setup
+     - +29.3 (SS); -26.2 on the released top
+     - 0
+     - +2.4 (FF)
+     - 83 edges over adjusted tracks
+     - not run
+     - 2,058 added, 154 removed
+   * - :doc:`021 <021_fix_development>`
+     - ``befcbc2``, drop
+     - top, ECO on a development build's release 1.1 top
+     - partial sign-off passes
+     - +30.6 (SS)
+     - 0
+     - +9.5 (FF)
+     - 16 edges over adjusted tracks
+     - not run
+     - 2,010 added, 149 removed
 
 Run 004 changed only the top's grid; its figures are static drop estimates and
 stand in the record. The lane's figures in the CI of ``e16055e`` equal those
