@@ -288,7 +288,10 @@ the update, so the term reaches the period through ``integ`` one update
 later. ``f_r`` is formed from registers and taken as it stands in the cycle
 before the filter's update at ``A+13``. The detector is unchanged, and the
 integrator adds one operand, so neither the detector's adder tree nor the
-period's path grows.
+period's path grows. The loop filter takes
+``H_r`` and the gate apart and applies the gate after its shifter, so that
+the gate's decode runs beside the shift; on the released base top the
+gate ahead of the shifter left 26 ps of setup open on the routed ECO.
 
 A loop that needs a steady integrator input ``u`` leaves the equalizer
 moved by about ``2 u / W`` samples. A ramp of 0.04% per 1,000 bits at 2.2
