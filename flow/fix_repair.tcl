@@ -124,8 +124,9 @@ global_route -end_incremental
 # about 150 gcell edges over their adjusted tracks. A second pass of the
 # router over all nets takes that to about 110 before the route stage, which
 # then ends near 80 instead of 200, and the routed wires give 10 ps more
-# setup.
-global_route -congestion_report_file $reports/fix_repair_congestion.rpt
+# setup. On the final revision's released top that pass once ended short
+# of tracks, so it may leave overflow, which the route stage resolves.
+global_route -allow_congestion -congestion_report_file $reports/fix_repair_congestion.rpt
 foreach inst $held_cells {
   $inst setPlacementStatus PLACED
 }
