@@ -103,8 +103,45 @@ stage failed its own check::
    fix route: func_SS has a negative slack on the routed wires
 
 The hold's gate (``LMS_EN``, the request and armed bits and ``MAIN_TAP``
-within the window) lies between registers and the integrator's shifter and
+within the window) lay between registers and the integrator's shifter and
 adder, and ``u_lms.eqw_en`` now also loads the moment logic.
+
+At ``7f157cf`` the loop filter took the drift and the gate apart and gated
+the term after its shifter. That version's route closed on the released
+base top (+11.8 ps after threshold swaps), but its gate wrote an unsized
+zero beside the shift, which made the conditional unsigned and the shift a
+logical one; the bench failed every run on it. With the signed zero
+(``d5f34c2``, the same integrator next state as before in every case, all
+4,096 hold values, 16 ``KI`` and both gate values compared), in the build
+of the stopped make:
+
+.. code-block:: text
+
+   base, released top
+   fix-repair: func_SS   setup   -56.6 ps  tns   -1352.6 ps  hold    29.9 ps
+   fix-route:  func_SS   setup   -41.2 ps  tns    -614.1 ps  hold    29.5 ps
+   fix-swap:   func_SS   setup   -12.3 ps  tns     -54.2 ps  hold    29.5 ps
+   Startpoint: u_regs.ki[0]$_DFFE_PP_  Endpoint: u_filter_a.integ[13]$_DFF_P_  -12.3 slack (VIOLATED)
+
+   final revision, released top
+   fix-repair: func_SS   setup    -3.3 ps  tns      -3.3 ps  hold    34.7 ps
+   fix-route:  func_SS   setup    26.4 ps  tns       0.0 ps  hold    28.0 ps
+   fix-route:  func_FF   setup   343.0 ps  tns       0.0 ps  hold     7.8 ps
+   fix-route:  SL   4610 cells, 19.0%
+   [INFO GRT-9010] 4 gcell edges exceed the adjusted capacity by 5 tracks; all have free tracks.
+
+The final revision's ECO closes on its released top, with its route
+stage's global route at 4 gcell edges over their adjusted tracks (17 in
+release 1.1) and the same 149 swept cells as in the development build. Its
+partial sign-off (structure, frozen, electrical, parasitics, slack,
+corners, equiv) passed, with +34.8 ps of setup at SS and +9.1 ps of hold at
+FF (release 1.1: +37.0 and +13.6). The
+base's misses from ``KI``: its bits select the term's 24-bit shifter, whose
+output then passes the integrator's three-operand adder and saturation in
+the same cycle. The detector's own step is shifted by ``KI`` a stage
+earlier and registered, so the next change is to form the hold's shifted
+term in a register as well, which moves the term by a cycle when ``KI``,
+the drift or the gate changes and so needs the model and the cases again.
 
 Model long runs
 ---------------
@@ -129,8 +166,9 @@ offset run. Excerpt (offsets of the ten tenths, samples)::
 Not done
 --------
 
-- The release: the base's ECO on the released top misses setup as above,
-  and the final revision's ECO did not run on its released top.
+- The release make, and with it every whole sign-off run of the ECO'd
+  tops on the released layouts; the base's ECO still misses setup by
+  12.3 ps on its released top.
 - The final revision's ``[frozen] except`` list and both revisions' record
   rows in ``runs/signoff.csv`` come from the development build; the base's
   ``except`` list comes from the released top's run.
