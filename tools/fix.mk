@@ -10,14 +10,14 @@ FIX_RELEASE_DB := $(FIX_RELEASE_TOP)/final.odb
 FIX_KIT := $(FLOW_HOME)/platforms/asap7
 FIX_CELL_LEFS := $(wildcard $(FIX_KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
 FIX_CELL_FUNCTIONS := $(wildcard $(FIX_KIT)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib.gz)
-FIX_MODES := $(TOP_MODES)
+FIX_MODES := $(TOP_MODES) $(call with_sourced,$(FIX_SDC))
 
 # One ECO stage of release 1.2's top, in its own folder, with the lane's
 # views by corner as the released top's stages from the clock tree on.
 # $(call fix_layout,STAGE)
 define fix_layout
 	mkdir -p $(FIX_TOP)/reports
-	env LEVEL=trfe BUILD=$(FIX_TOP) SDC=$(TOP_SDC) EXTRA_LIBS= EXTRA_LEFS= THREADS=$(THREADS) \
+	env LEVEL=trfe BUILD=$(FIX_TOP) SDC=$(FIX_SDC) EXTRA_LIBS= EXTRA_LEFS= THREADS=$(THREADS) \
 	  LANE_VIEWS=$(TOP_LANE_VIEWS) $(2) \
 	  $(PNR) -exit flow/$(1).tcl > $(FIX_TOP)/reports/$(1).log 2>&1 \
 	  || { tail -20 $(FIX_TOP)/reports/$(1).log; exit 1; }
@@ -85,5 +85,6 @@ fix-picture: $(FIX_TOP)/final.png
 # Whole sign-off run of the ECO'd top; it empties its own folder.
 signoff-top: $(FIX_TOP)/final.def $(FIX_TOP)/final.gds
 	mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run signoff/trfe$(CONFIG_SUFFIX)_fix.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/trfe_fix.full \
-	  2>&1 | tee $(BUILD)/signoff/trfe_fix.full.log; test $${PIPESTATUS[0]} -eq 0
+	$(SIGNOFF) run signoff/trfe$(CONFIG_SUFFIX)$(FIX_SUFFIX).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	  --out $(BUILD)/signoff/trfe$(FIX_SUFFIX).full \
+	  2>&1 | tee $(BUILD)/signoff/trfe$(FIX_SUFFIX).full.log; test $${PIPESTATUS[0]} -eq 0
