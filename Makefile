@@ -36,22 +36,35 @@ $(error REV is base or drop, not $(REV))
 endif
 STAMPS := $(BUILD)/stamps
 
-# Release 1.2 (FIX=1): eco/fix.patch on a copy of the revision's sources in
-# fix/src of its build folder, built as an ECO into the revision's released
-# and routed top, in fix/trfe. The lane and its views stay the revision's
-# own, and no stage of release 1.1 runs again.
+# Release 1.2 (FIX=1): eco/bus_reset.patch on a copy of the revision's
+# sources in fix/src of its build folder, built as an ECO into the
+# revision's released and routed top, in fix/trfe. The lane and its views
+# stay the revision's own, and no stage of release 1.1 runs again. The
+# final revision adds its own bench and cases (eco/bus_reset_drop.patch).
+# HOLD=1 adds the delay hold (eco/hold.patch, eco/hold_drop.patch), which is
+# being developed for release 1.3, in hold/ of the build folder; its function
+# checks and model tests run, and its layout has not been rebuilt on
+# release 1.2.
 FIX ?=
+HOLD ?=
 FIX_SUFFIX :=
 ifeq ($(FIX),1)
-FIX_SUFFIX := _fix
-FIX_BUILD := $(BUILD)/fix
+FIX_NAME := $(if $(filter 1,$(HOLD)),hold,fix)
+FIX_SUFFIX := _$(FIX_NAME)
+FIX_BUILD := $(BUILD)/$(FIX_NAME)
 SIM_BUILD := $(FIX_BUILD)
 FIX_SRC := $(FIX_BUILD)/src/
 FIX_TOP := $(FIX_BUILD)/trfe
 FIX_STAMPS := $(FIX_BUILD)/stamps
-FIX_PATCHES := $(if $(filter drop,$(REV)),eco/drop.patch) eco/fix.patch $(if $(filter drop,$(REV)),eco/fix_drop.patch)
+FIX_PATCHES := $(if $(filter drop,$(REV)),eco/drop.patch) eco/bus_reset.patch \
+  $(if $(filter drop,$(REV)),eco/bus_reset_drop.patch) \
+  $(if $(filter 1,$(HOLD)),eco/hold.patch $(if $(filter drop,$(REV)),eco/hold_drop.patch))
+# The released top's constraints describe its own APB side.
+FIX_SDC := constraints/trfe_fix.func.sdc
 else ifneq ($(FIX),)
 $(error FIX is 1 or empty, not $(FIX))
+else ifneq ($(HOLD),)
+$(error HOLD=1 needs FIX=1)
 endif
 
 # A stage that fails leaves no output behind, so the next run redoes it.
@@ -88,8 +101,8 @@ $(SRC)sources.mk: eco/drop.patch $(ECO_SOURCES)
 include $(SRC)sources.mk
 endif
 
-# Release 1.2's sources: the revision's patches and then the fix on a fresh
-# copy of the base's, made as the drop's are.
+# Release 1.2's sources: the revision's patches and then release 1.2's on a
+# fresh copy of the base's, made as the drop's are.
 ifeq ($(FIX),1)
 FIX_SOURCES := $(shell find rtl tb model tests designs -type f ! -path '*/__pycache__/*')
 $(FIX_SRC)sources.mk: $(FIX_PATCHES) $(FIX_SOURCES)
@@ -100,7 +113,7 @@ $(FIX_SRC)sources.mk: $(FIX_PATCHES) $(FIX_SOURCES)
 	sed -i 's#"\(rtl\|tb\|model\|tests\)/#"$(FIX_SRC)\1/#' $(FIX_SRC)designs/*.json
 	sed -i 's#"tests/cases/"#"$(FIX_SRC)tests/cases/"#' $(FIX_SRC)tb/trfe_tb.sv
 	grep -q '"$(FIX_SRC)tests/cases/"' $(FIX_SRC)tb/trfe_tb.sv
-	echo "# sources of release 1.2, patched from the base's" > $@
+	echo "# sources of $(if $(HOLD),the delay hold,release 1.2), patched from the base's" > $@
 include $(FIX_SRC)sources.mk
 endif
 
@@ -322,11 +335,11 @@ ifeq ($(FIX),1)
 FIX_LANE_INNER := $(filter-out $(addprefix $(FIX_SRC)rtl/,trfe_pkg.sv clock_gate.sv trfe_lane.sv),$(call rtl_of,trfe_lane,$(FIX_SRC)))
 FIX_TOP_RTL := $(filter-out $(FIX_LANE_INNER),$(call rtl_of,trfe,$(FIX_SRC)))
 
-$(FIX_STAMPS)/trfe.synth: $(FIX_TOP_RTL) $(call with_sourced,$(TOP_SDC)) tools/synth_top.tcl flow/asap7.tcl \
+$(FIX_STAMPS)/trfe.synth: $(FIX_TOP_RTL) $(call with_sourced,$(FIX_SDC)) tools/synth_top.tcl flow/asap7.tcl \
   $(VIEWS)/trfe_lane_SS.lib $(LANE_LEF) FORCE
 	$(call stamp,$(SYNTH_VERSION) $(FIX_TOP_RTL) $(TOP_AIM_DERATE))
 $(FIX_TOP)/synth.v: $(FIX_STAMPS)/trfe.synth
-	$(call synthesize_top,$(FIX_TOP),$(FIX_TOP_RTL),$(TOP_SDC),$(VIEWS)/trfe_lane_SS.lib,$(LANE_LEF),$(TOP_AIM_DERATE))
+	$(call synthesize_top,$(FIX_TOP),$(FIX_TOP_RTL),$(FIX_SDC),$(VIEWS)/trfe_lane_SS.lib,$(LANE_LEF),$(TOP_AIM_DERATE))
 
 .PHONY: fix-synth
 fix-synth: $(FIX_TOP)/synth.v
@@ -336,9 +349,10 @@ include tools/fix.mk
 # release 1.2's top and sources; the revision's released top stays the ECO's
 # start, and the lane stays the revision's own.
 TOP := $(FIX_TOP)
+TOP_SDC := $(FIX_SDC)
 SRC := $(FIX_SRC)
 FLAT := $(FIX_BUILD)/flat
-TOP_SIGNOFF_RUN := $(BUILD)/signoff/trfe_fix.full
+TOP_SIGNOFF_RUN := $(BUILD)/signoff/trfe$(FIX_SUFFIX).full
 HANDOFF := $(FIX_BUILD)/handoff
 endif
 
@@ -451,6 +465,15 @@ elaborate:
 # the block is unknown.
 reset-x: ; $(call simulate,reset_x,reset_x_tb,$(call rtl_of,trfe) $(wildcard $(SRC)rtl/macro_models/*.v) $(SRC)tb/reset_x_tb.sv)
 
+# Bus reset in a transfer's setup cycle
+# The APB side alone, with a core model behind it. Where the raw presetn
+# still steers the decision to take a transfer, the testbench splits that
+# decision between the request flop and the request gate, as a metastable
+# settle would, and fails on any access that the bus did not request.
+.PHONY: apb-reset
+apb-reset: ; $(call simulate,apb_reset,apb_reset_tb,$(addprefix $(SRC)rtl/,sync_bit.sv reset_sync.sv clock_gate.sv \
+  macro_models/ICGx1_ASAP7_75t_R.v apb_if.sv) $(SRC)tb/apb_reset_tb.sv)
+
 # Macro models
 # The project's own SRAM models against their bench, in Verilator.
 MACRO_BENCH := $(BUILD)/macro_bench
@@ -489,7 +512,7 @@ SIGNOFF_FIX ?= 1
 ifeq ($(SIGNOFF_FIX),1)
 SIGNOFF_STEPS := lane-layout signoff-lane top-layout scan-sim-lane targets-lane \
   FIX=1:fix-top FIX=1:fix-picture FIX=1:signoff-top FIX=1:scan-sim-top FIX=1:flat-timing FIX=1:targets-top \
-  FIX=1:loop-latency FIX=1:reset-x FIX=1:handoff
+  FIX=1:loop-latency FIX=1:reset-x FIX=1:apb-reset FIX=1:handoff
 else
 SIGNOFF_STEPS := lane-layout signoff-lane top-layout signoff-top scan-sim-lane scan-sim-top flat-timing \
   targets-lane targets-top loop-latency reset-x handoff
@@ -517,20 +540,27 @@ signoff:
 # from a clean build.
 ci:
 	$(MAKE) --no-print-directory clean
-	$(MAKE) --no-print-directory -j 5 ci-flow function-trfe_lane ci-fix ci-small ci-drop
+	$(MAKE) --no-print-directory -j 6 ci-flow function-trfe_lane ci-fix ci-small ci-drop ci-hold
 
-# Release 1.2's top: lock, design, bench, coverage and mutants, and its model's
-# tests, on its patched copy of the base.
-.PHONY: ci-fix ci-drop
+# Release 1.2's top: lock, design, bench, coverage and mutants, its model's
+# tests and its own testbenches, on its patched copy of the base.
+.PHONY: ci-fix ci-drop ci-hold
 ci-fix:
-	$(MAKE) --no-print-directory FIX=1 function-trfe model-test reset-x elaborate
+	$(MAKE) --no-print-directory FIX=1 function-trfe model-test reset-x elaborate apb-reset
 
-# The final revision's lane and its release 1.2 top: lock, design and bench,
-# and the model's tests, on the patched copies.
+# The final revision's lane and its release 1.2 top: lock, design, bench,
+# coverage and mutants, and the model's tests, on the patched copies; then
+# the delay hold's model tests on the final revision, which share its
+# sources' copy and so run in the same sequence.
 ci-drop:
-	$(MAKE) --no-print-directory REV=drop FUNCTION_CHECKS=lock,design,bench \
-	  function-trfe_lane
-	$(MAKE) --no-print-directory REV=drop FIX=1 FUNCTION_CHECKS=lock,design,bench FUNCTION_THREADS_trfe=3 \
+	$(MAKE) --no-print-directory REV=drop function-trfe_lane
+	$(MAKE) --no-print-directory REV=drop FIX=1 FUNCTION_THREADS_trfe=3 function-trfe model-test apb-reset
+	$(MAKE) --no-print-directory REV=drop FIX=1 HOLD=1 model-test
+
+# The delay hold on the base: lock, design and bench of its top, and its
+# model's tests.
+ci-hold:
+	$(MAKE) --no-print-directory FIX=1 HOLD=1 FUNCTION_CHECKS=lock,design,bench FUNCTION_THREADS_trfe=2 \
 	  function-trfe model-test
 
 ci-small: model-test elaborate macro-bench reset-x

@@ -10,10 +10,13 @@ and R18 came from a later review of the plan. Rows D1 to D7 came from the
 review of the final revision's plan, by a reader who had only the
 requirements and the plan, and rows D8 to D11 from the same kind of review
 of release 1.1's change to the correction. Rows H1 to H9 came from the same
-kind of review of release 1.2's delay hold, made on the plan's first text of
+kind of review of the delay hold (under development for release 1.3),
+made on the plan's first text of
 it before the change went into the design, and rows H10 to H12 from a
 second such reading of the revised text. Row H13 came from the model's
-long runs of the term scaled by ``KI``. The plan's present text carries
+long runs of the term scaled by ``KI``. Row B1 came from a reading of
+release 1.1's APB side and its constraints after that release, and release
+1.2 fixes it. The plan's present text carries
 their fixes. The last column names the test
 or run that covers the row, and says where it has not run yet.
 
@@ -55,9 +58,11 @@ or run that covers the row, and says where it has not run yet.
        their two updates. That held the delay only while the loop had no
        lasting phase lag: in the model the other taps built a new main lobe
        two taps early under a slow frequency ramp or a large offset with
-       ``KI`` = 12, within about 20,000 beats. Release 1.2 closes it with the
-       delay hold, which gives the loop's integrator half of the equalizer's
-       drift in first moment, so that the loop takes the lag.
+       ``KI`` = 12, within about 20,000 beats. The delay hold, under
+       development for release 1.3, closes it in the model and the bench by
+       giving the loop's integrator half of the equalizer's drift in first
+       moment, so that the loop takes the lag. It is open in releases 1.1
+       and 1.2.
      - model tests ``MainTap``, ``DelayHold`` and the long runs of
        ``make model-long`` (the ramp and ``KI`` = 12 with a 1000 ppm offset
        at 1.8, 2.2 and 2.4 samples a bit, 200,000 beats, with the hold and
@@ -411,6 +416,30 @@ or run that covers the row, and says where it has not run yet.
        joins the integrator's sum as a carry, so no adder stands ahead of
        the shifter.
      - model ``LongRuns.test_weak_integrator`` (largest offset 0.21 samples)
+   * - B1
+     - The raw ``presetn`` entered ``accept`` in the APB side, which three
+       elements of the ``pclk`` domain sample apart: the ``req`` flop, the
+       state flops and the enable latch of the gate that loads the held
+       address and data. The kit's flops have no asynchronous reset. With a
+       write of D0 to A0 complete, a write of D1 to A1 in its setup phase
+       and ``presetn`` falling inside their aperture, ``req`` can rise while
+       the gate stays shut, and the core repeats the write of D0 to A0; a
+       runt gated clock instead gives a mixed address and word. The
+       synchronized reset clears ``req`` only two edges later, after the
+       core has made the access. The SDC timed the pin as launched by
+       ``pclk``, and the crossing entry took it as scheme other, so neither
+       timing nor the crossing check could see it.
+     - serious
+     - Release 1.2: only the synchronized reset blocks a new transfer, so
+       one element's decision governs the others. A transfer that starts in
+       the synchronizer's two cycles may be taken, and the core completes
+       it intact. The pin now reaches only its synchronizer and the masks
+       of ``pready`` and ``pslverr``, and its crossing entry is scheme
+       reset.
+     - ``make FIX=1 apb-reset``, which splits the decision between the
+       request flop and the gate wherever the pin still reaches it, and
+       fails on release 1.1's APB side; the crossing check of release
+       1.2's tops
    * - P1
      - With three beats a word, a beat's read meets the write of a later beat
        to the same word in one cycle whatever the write delay, once bubbles

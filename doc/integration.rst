@@ -41,7 +41,8 @@ a level:
        abstract (``trfe_lane.lef``) and its timing views at SS, TT and FF
 
 Release 1.2 changes the top alone, as an ECO on each revision's routed top
-of release 1.1 (:doc:`plan`, Delay hold). ``make FIX=1 handoff`` writes the
+of release 1.1: the APB side takes a transfer on its synchronized reset
+alone (:doc:`interface`, APB transfers). ``make FIX=1 handoff`` writes the
 base's release 1.2 views to ``build/fix/handoff`` and ``make REV=drop FIX=1
 handoff`` the final revision's to ``build/drop/fix/handoff``, with the same
 files. The lane and its views are release 1.1's in both revisions, and so

@@ -114,10 +114,15 @@ wait states. A transfer ends with ``apb_pslverr`` and has no effect when:
 
 A transfer that the core acknowledged before a core reset ends normally, with
 the value read, because the held read data has no reset. While ``presetn`` is
-low (and for the two ``pclk`` cycles of its synchronizer), ``apb_pready`` and
-``apb_pslverr`` are low and no transfer is taken. An APB reset during a
-transfer abandons it, and the core completes at most the one access that it
-had already taken. A reset of either domain alone returns both sides of the
+low, ``apb_pready`` and ``apb_pslverr`` are low, and from the third
+``pclk`` edge after it falls no transfer is taken. A transfer that starts
+in the synchronizer's two cycles may still be taken, and the core then
+completes it intact, although the bus sees no response to it. In release
+1.1 the raw pin also blocked new transfers, and a fall in a write's setup
+cycle could start an access that the bus never made (:doc:`design_review`,
+row B1). An APB reset
+during a transfer abandons it, and the core completes at most the one
+access that it had already taken. A reset of either domain alone returns both sides of the
 handshake to idle, and no transfer is made afterwards that the bus did not
 request.
 
@@ -148,9 +153,9 @@ Addresses are byte addresses. Reads of unused bits return 0.
      - ``ID``
      - ro
      - [31:16] 0x5452, [15:8] ``EQ_TAPS``, [7:4] release level (0 release 1.1,
-       1 release 1.2), [3:0] revision (0 base, 1 drop); at 14 taps release
-       1.2 reads 0x54520E10 (base) and 0x54520E11 (drop), release 1.1
-       0x54520E00 and 0x54520E01
+       1 release 1.2, 2 the delay hold), [3:0] revision (0 base, 1 drop); at
+       14 taps release 1.2 reads 0x54520E10 (base) and 0x54520E11 (drop),
+       release 1.1 0x54520E00 and 0x54520E01
    * - 0x008
      - ``PERIOD_A``
      - rw

@@ -152,7 +152,8 @@ For every ``ted`` of a running reader, with ``KP`` and ``KI`` from
 | ``integ = sat_24(integ + ((ted * 256) >>> KI) + ((f * 256 + 2^KI) >>> (KI + 1)))``
 
 ``integ`` on the right is its value before the update, and ``f`` is the
-delay hold's term of the reader (release 1.2, below), 0 in release 1.1. The
+delay hold's term of the reader (below, under development for release 1.3),
+0 in releases 1.1 and 1.2. The
 third operand is half of ``f`` in the detector's units, rounded to the
 nearest integrator step. The
 limits are 1.5 and 2.7 samples per bit. While the reader is stopped,
@@ -219,7 +220,8 @@ around the main tap build a new main lobe two taps away within about 20,000
 beats, under a ramp of the bit rate of 0.04% per 1,000 bits or with
 ``KI`` = 12 and a 1000 ppm offset.
 
-From release 1.2 on, the loop takes the lag itself. The top measures how far
+With the delay hold, which is being developed for release 1.3 and is in
+no release yet, the loop takes the lag itself. The top measures how far
 adaptation has moved the equalizer since a reference point and adds half of
 that to the integrator's input, with the sign of a phase error that the move
 would have cancelled. The equalizer then moves only until this term gives the

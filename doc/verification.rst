@@ -273,7 +273,7 @@ in every record. The model time is for one case on one core.
    * - ``hold``
      - 3,326
      - 1.9 s
-     - release 1.2's delay hold: a rising bit rate at ten times the design
+     - the delay hold: a rising bit rate at ten times the design
        ramp on both readers, reader B on negated taps so that its tap sum
        and drift take the other sign; ``LMS_EN`` of reader A cleared and set
        again during the ramp; reader B stopped and started with adaptation
@@ -294,8 +294,8 @@ in every record. The model time is for one case on one core.
 ``python3 model/gen_cases.py --taps 8 --out DIR`` writes the same cases for
 another tap count.
 
-Release 1.2 added the cases ``hold`` and ``main_tap`` and generated every
-other case again. Each of them adapts with the hold on, so the detector
+The delay hold's patch adds the cases ``hold`` and ``main_tap`` and
+generates every other case again. Each of them adapts with the hold on, so the detector
 outputs moved in all eight, and so did the reads of the integrators and the
 taps, except that ``extremes`` moved only in its integrator reads and
 ``bank`` only in its tap reads. Their record counts and segments are release 1.1's. The
@@ -347,6 +347,40 @@ register can take the request that the bus left behind. The bus idles at
 ``CTRL`` with zero data, so ``CTRL`` is written 0 first and is expected to
 stay 0.
 
+APB side under a bus reset
+--------------------------
+
+The top testbench may not reach inside the design, and in simulation every
+element samples a falling ``presetn`` alike, so a reset edge that lands
+inside the aperture of the APB side's registers can't be seen there.
+``tb/apb_reset_tb.sv`` therefore tests ``apb_if`` alone (``make FIX=1
+apb-reset``, and ``make REV=drop FIX=1 apb-reset``). It drives 48 APB
+transfers on ``pclk`` against a model of the core side, which takes each
+request through a two-register synchronizer of a 1 ns clock, and records
+every access that the core makes. Every access must be one that the bus
+requested, made at most once, with its own address and data.
+
+At four decision edges the bench lets ``presetn`` fall in the setup phase of
+a transfer, with a write of other data to another address just before it.
+Just before the edge it evaluates ``accept`` with the pin held high and then
+low. Where the two differ, the pin steers the decision, and the bench makes
+the elements that sample it settle apart, as a metastable settle would: the
+request flop set while the request gate stays shut, the gate open while the
+request stays low, and the request set while only the address flops load
+(a runt gated clock). Further transfers meet a reset in the wait state, a
+reset without a split, and ordinary traffic before and after.
+
+On release 1.1's ``apb_if`` the pin reaches ``accept``, and the bench
+fails: the core repeats the previous write for the first split and makes a
+write of a mixed address and word for the third. On release 1.2's
+``accept`` does not depend on the pin, so no split arises, and all 48
+transfers pass (39 ``OKAY``, 3 with ``apb_pslverr``, 6 abandoned by the
+reset).
+
+Release 1.2 changes the cases only in their ``ID`` reads, which now carry
+the release level: ``registers`` in both revisions, and ``asym_reset`` and
+``asymmetry`` in the final revision.
+
 Model tests
 -----------
 
@@ -385,7 +419,7 @@ deliberately broken input.
      - from taps detuned in gain and shape the slicer error falls below 0.7
        of its start and below 14 LSB in 2,500 beats with the main tap held:
        31.7 to 11.1 LSB on reader A and 33.5 to 11.3 LSB on reader B with the
-       hold (11.8 and 13.2 without it; release 1.2's floored term gave 11.3
+       hold (11.8 and 13.2 without it; an earlier floored term gave 11.3
        and 13.7)
      -
    * - ``AdaptationSeeds``
@@ -441,7 +475,8 @@ offsets cause with the loop settings above, but not against a lasting phase
 lag of the loop. In release 1.1's model a frequency ramp of 0.04% per 1,000
 bits, or an integrator weakened to ``KI = 12``, moved the main lobe two taps
 early within about 20,000 beats even with the main tap held, because the
-other taps built a new lobe beside it. Release 1.2's delay hold closes this
+other taps built a new lobe beside it. The delay hold, under development for
+release 1.3, closes this
 (:doc:`plan`, Delay hold). ``DelayHold`` keeps the failing case in CI with
 the hold off, and ``LongRuns`` gives both settings ten times the time to
 drift. Its last run is recorded in ``runs/021_fix_development.rst``: with the hold
@@ -497,7 +532,7 @@ written, read back and restored instead. Three cases are the drop's own:
        takes a write is not known in advance, so the case holds the outputs
        for each of 56 landing edges (``variants.hex``), and the bench keeps
        the one that matches every record and lands between the transfer's
-       setup edge and its end. Release 1.2 adds 16 writes of ``TAP_A[7]``
+       setup edge and its end. The delay hold's patch adds 16 writes of ``TAP_A[7]``
        and one of ``TAP_B[3]`` while both hold terms are in use, each after
        0 to 15 bubbles more than the last, so that the requests land from
        11 edges before to 3 edges after reader A's arming edge (all but
@@ -513,7 +548,7 @@ written, read back and restored instead. Three cases are the drop's own:
        it ends
      - D7
 
-In release 1.2 the final revision's bench plays ``hold`` and then
+With the delay hold the final revision's bench plays ``hold`` and then
 ``main_tap`` in one run, so that it keeps the sign-off's limit of twelve
 runs. Its own cases were generated again with the hold, and its replay of
 the base cases on the final revision expects the revision in bits 3:0 of

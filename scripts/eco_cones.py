@@ -470,6 +470,16 @@ def main():
         # sign-off's equivalence check proves them with the rest.
         difference = new_cones.value(net, functions) ^ old_cones.value(old_ends[end], functions)
         if not difference:
+            # An equal cone that reads other leaves keeps paths that the new
+            # RTL has dropped, such as a raw reset pin into a register, and
+            # timing and the crossing check follow those paths.
+            old_only = sorted(old_cones.leaves(old_ends[end]) - new_cones.leaves(net))
+            new_only = sorted(new_cones.leaves(net) - old_cones.leaves(old_ends[end]))
+            if old_only or new_only:
+                changed.append(end)
+                leaf = (old_only or new_only)[0]
+                reasons[end] = f"equal, but {'no longer reads' if old_only else 'now reads'} {'/'.join(leaf[1:])}"
+                continue
             restructured.append(end)
             continue
         changed.append(end)

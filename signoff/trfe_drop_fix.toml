@@ -15,7 +15,7 @@ lane_views = "build/drop/trfe_lane/views"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/trfe.func.sdc"]
+sdc = ["constraints/trfe_fix.func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -35,32 +35,18 @@ gds = "$top/final.gds"
 [frozen]
 start = "build/drop/trfe/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_18900_", "_18901_", "_18902_", "_18903_", "_18904_", "_18905_",
-  "_18906_", "_18907_", "_18908_", "_18909_", "_18911_", "_18912_", "_18913_",
-  "_18914_", "_18915_", "_18916_", "_18917_", "_18918_", "_18919_", "_18920_",
-  "_18921_", "_18922_", "_18923_", "_18926_", "_18930_", "_18934_", "_18935_",
-  "_18936_", "_18938_", "_18939_", "_18940_", "_18941_", "_18942_", "_18943_",
-  "_18944_", "_18945_", "_18946_", "_18947_", "_21974_", "_21976_", "_21977_",
-  "_21978_", "_21980_", "_21982_", "_21983_", "_21985_", "_21986_", "_21987_",
-  "_21988_", "_21989_", "_21990_", "_21991_", "_21993_", "_21994_", "_21995_",
-  "_21996_", "_21997_", "_21998_", "_21999_", "_22001_", "_22003_", "_22005_",
-  "_22010_", "_22033_", "_22038_", "_22054_", "_22057_", "_22059_", "_22106_",
-  "_22144_", "_22145_", "_22147_", "_22148_", "_22149_", "_22150_", "_22151_",
-  "_22152_", "_22153_", "_22154_", "_22155_", "_22157_", "_22158_", "_22159_",
-  "_22160_", "_22161_", "_22162_", "_22163_", "_22165_", "_22166_", "_22169_",
-  "_22173_", "_22174_", "_22177_", "_22180_", "_22183_", "_22186_", "_22189_",
-  "_22191_", "_22194_", "_22199_", "_22205_", "_22208_", "_22210_", "_22235_",
-  "_22237_", "_22238_", "rebuffer11426", "rebuffer11427", "rebuffer11586",
-  "rebuffer11587", "rebuffer11615", "rebuffer11616", "rebuffer1273",
-  "rebuffer1454", "rebuffer4040", "rebuffer4167", "rebuffer4185",
-  "rebuffer4398", "rebuffer4399", "rebuffer4489", "rebuffer4643",
-  "rebuffer4645", "rebuffer4674", "rebuffer4798", "rebuffer4801",
-  "rebuffer4867", "rebuffer5083", "rebuffer5113", "rebuffer5114",
-  "rebuffer5147", "rebuffer5186", "rebuffer5187", "rebuffer5860",
-  "rebuffer7132", "rebuffer7135", "rebuffer738", "rebuffer759",
-  "rebuffer7684", "rebuffer7975", "rebuffer9152", "remap10432", "remap10433",
-  "remap10461", "remap10462", "remap10463", "remap10473", "remap8440",
-  "remap8917", "remap9133"]
+except = ["_16815_", "_16817_", "_16818_", "_17200_", "_17201_", "_17202_",
+  "_17203_", "_17904_", "_18900_", "_18901_", "_18902_", "_18903_", "_18904_",
+  "_18905_", "_18906_", "_18907_", "_18908_", "_18909_", "_18911_", "_18912_",
+  "_18913_", "_18914_", "_18915_", "_18916_", "_18917_", "_18918_", "_18919_",
+  "_18920_", "_18921_", "_18922_", "_18923_", "_18926_", "_18930_", "_18934_",
+  "_18935_", "_18936_", "_18938_", "_18939_", "_18940_", "_18941_", "_18942_",
+  "_18943_", "_18944_", "_18945_", "_18946_", "_18947_", "_28214_", "_28215_",
+  "_28216_", "_28217_", "_28218_", "_28554_", "_28562_", "_28563_", "_28564_",
+  "_28573_", "rebuffer11426", "rebuffer11427", "rebuffer11586",
+  "rebuffer11587", "rebuffer11615", "rebuffer11616", "rebuffer1454",
+  "rebuffer4643", "rebuffer4645", "rebuffer5860", "rebuffer7135",
+  "rebuffer738", "rebuffer759", "rebuffer7975", "rebuffer9152"]
 reason = "gates of the changed ends' old cones, left without loads and swept by the ECO"
 
 # The top's own flops become scan flops after the floorplan and are
@@ -90,18 +76,18 @@ scheme = "qualified"
 from = ["u_apb.req_addr", "u_apb.req_wdata", "u_apb.req_write", "u_regs.rdata", "u_regs.error"]
 reason = "held beside the handshake level, and taken only once its synchronized copy is high"
 
-# Each reset pin enters a synchronizer of its own domain. The raw presetn
-# also blocks a new transfer and masks pready and pslverr, so that no
-# response reaches the bus while it is low.
+# Each reset pin enters a synchronizer of its own domain. presetn also
+# masks pready and pslverr after their registers, so that no response
+# reaches the bus while it is low; no register samples it there.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 reason = "the core reset, which reaches only its synchronizer outside test mode"
 
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 from = ["presetn"]
-reason = "the bus reset, which blocks a new transfer and masks the response straight from the pin while it is low"
+reason = "the bus reset, which reaches only its synchronizer outside test mode, and the masks of pready and pslverr on their way to the pins"
 
 # The hardened lane: its abstract, one timing view a corner and its layout,
 # all from its routed database. The top's tree is balanced against the

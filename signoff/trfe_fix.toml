@@ -14,7 +14,7 @@ lane_views = "build/trfe_lane/views"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/trfe.func.sdc"]
+sdc = ["constraints/trfe_fix.func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -34,31 +34,17 @@ gds = "$top/final.gds"
 [frozen]
 start = "build/trfe/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_16405_", "_16406_", "_16407_", "_16412_", "_16413_", "_16414_",
-  "_16415_", "_16416_", "_16417_", "_16418_", "_16427_", "_16428_", "_16429_",
-  "_16430_", "_16431_", "_16433_", "_16434_", "_16464_", "_16465_", "_16466_",
-  "_16467_", "_16468_", "_16469_", "_16470_", "_16471_", "_16472_", "_16473_",
-  "_16474_", "_16475_", "_16476_", "_16478_", "_16479_", "_16480_", "_16483_",
-  "_16484_", "_16485_", "_16486_", "_16489_", "_16490_", "_16491_", "_19759_",
-  "_19761_", "_19762_", "_19763_", "_19764_", "_19765_", "_19766_", "_19767_",
-  "_19768_", "_19769_", "_19770_", "_19772_", "_19773_", "_19774_", "_19775_",
-  "_19776_", "_19780_", "_19781_", "_19786_", "_19789_", "_19794_", "_19797_",
-  "_19801_", "_19803_", "_19806_", "_19809_", "_19813_", "_19815_", "_19818_",
-  "_19822_", "_19826_", "_19828_", "_19831_", "_19832_", "_19833_", "_19846_",
-  "_19851_", "_19852_", "_19877_", "_19878_", "_19879_", "_19880_", "_19881_",
-  "_19882_", "_19883_", "_19884_", "_19886_", "_19887_", "_19888_", "_19889_",
-  "_19890_", "_19892_", "_19893_", "_19896_", "_19899_", "_19902_", "_19905_",
-  "_19908_", "_19911_", "_19912_", "_19915_", "_19918_", "_19922_", "_19924_",
-  "_19927_", "_19931_", "_19935_", "_19937_", "_19940_", "_19941_", "_19942_",
-  "rebuffer1385", "rebuffer3737", "rebuffer3803", "rebuffer3854",
-  "rebuffer3856", "rebuffer3940", "rebuffer3942", "rebuffer3946",
-  "rebuffer4068", "rebuffer4069", "rebuffer4130", "rebuffer4133",
-  "rebuffer4171", "rebuffer4173", "rebuffer4207", "rebuffer4265",
-  "rebuffer4799", "rebuffer4802", "rebuffer4803", "rebuffer4833",
-  "rebuffer4834", "rebuffer4837", "rebuffer4838", "rebuffer5324",
-  "rebuffer6269", "rebuffer7144", "rebuffer8025", "rebuffer8055",
-  "rebuffer8093", "rebuffer9281", "remap10607", "remap10614", "remap10617",
-  "remap10618", "remap10619", "remap10620", "remap10621"]
+except = ["_15101_", "_15112_", "_15113_", "_15115_", "_15116_", "_16405_",
+  "_16406_", "_16407_", "_16412_", "_16413_", "_16414_", "_16415_", "_16416_",
+  "_16417_", "_16418_", "_16427_", "_16428_", "_16429_", "_16430_", "_16431_",
+  "_16433_", "_16434_", "_16464_", "_16465_", "_16466_", "_16467_", "_16468_",
+  "_16469_", "_16470_", "_16471_", "_16472_", "_16473_", "_16474_", "_16475_",
+  "_16476_", "_16478_", "_16479_", "_16480_", "_16483_", "_16484_", "_16485_",
+  "_16486_", "_16489_", "_16490_", "_16491_", "_25297_", "_25298_", "_25299_",
+  "_25300_", "_25301_", "_25302_", "_25554_", "rebuffer3803", "rebuffer3940",
+  "rebuffer3942", "rebuffer3946", "rebuffer4130", "rebuffer4133",
+  "rebuffer4207", "rebuffer6269", "rebuffer8025", "rebuffer8055",
+  "rebuffer8093", "rebuffer9281"]
 reason = "gates of the changed ends' old cones, left without loads and swept by the ECO"
 
 # The top's own flops become scan flops after the floorplan and are
@@ -88,18 +74,18 @@ scheme = "qualified"
 from = ["u_apb.req_addr", "u_apb.req_wdata", "u_apb.req_write", "u_regs.rdata", "u_regs.error"]
 reason = "held beside the handshake level, and taken only once its synchronized copy is high"
 
-# Each reset pin enters a synchronizer of its own domain. The raw presetn
-# also blocks a new transfer and masks pready and pslverr, so that no
-# response reaches the bus while it is low.
+# Each reset pin enters a synchronizer of its own domain. presetn also
+# masks pready and pslverr after their registers, so that no response
+# reaches the bus while it is low; no register samples it there.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 reason = "the core reset, which reaches only its synchronizer outside test mode"
 
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 from = ["presetn"]
-reason = "the bus reset, which blocks a new transfer and masks the response straight from the pin while it is low"
+reason = "the bus reset, which reaches only its synchronizer outside test mode, and the masks of pready and pslverr on their way to the pins"
 
 # The hardened lane: its abstract, one timing view a corner and its layout,
 # all from its routed database. The top's tree is balanced against the

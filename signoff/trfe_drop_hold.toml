@@ -1,0 +1,180 @@
+# Top level, the delay hold on release 1.2 of the final revision (under
+# development for release 1.3): implementation settings. The specification's
+# limits are included from the locked file, as for the base.
+include = "signoff/trfe.limits.toml"
+name = "trfe-$rev"
+design = "build/drop/hold/src/designs/trfe.json"
+
+[vars]
+rev = "drop-hold"
+# The top's build folder; a trial layout is judged with -D top=FOLDER.
+top = "build/drop/hold/trfe"
+# The lane's routed views; before the lane is routed, its placed ones with
+# -D lane_views=build/drop/trfe_lane_views.
+lane_views = "build/drop/trfe_lane/views"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/trfe_fix.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trfe.shift.sdc"]
+
+# The routed database goes in as DEF, which every open tool reads. The
+# synthesized netlist is that of the changed RTL.
+[files]
+synth = "$top/synth.v"
+def = "$top/final.def"
+gds = "$top/final.gds"
+
+# The delay hold is an ECO on release 1.1's routed top, with release 1.2's
+# change: ports, pins, outline and the place of every released cell stay,
+# and only the cones of the changed registers are new. The cells of the old
+# cones that the ECO swept are listed with the reason. This list comes from
+# the delay hold's ECO without release 1.2's change and has not been
+# regenerated since.
+[frozen]
+start = "build/drop/trfe/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["_18900_", "_18901_", "_18902_", "_18903_", "_18904_", "_18905_",
+  "_18906_", "_18907_", "_18908_", "_18909_", "_18911_", "_18912_", "_18913_",
+  "_18914_", "_18915_", "_18916_", "_18917_", "_18918_", "_18919_", "_18920_",
+  "_18921_", "_18922_", "_18923_", "_18926_", "_18930_", "_18934_", "_18935_",
+  "_18936_", "_18938_", "_18939_", "_18940_", "_18941_", "_18942_", "_18943_",
+  "_18944_", "_18945_", "_18946_", "_18947_", "_21974_", "_21976_", "_21977_",
+  "_21978_", "_21980_", "_21982_", "_21983_", "_21985_", "_21986_", "_21987_",
+  "_21988_", "_21989_", "_21990_", "_21991_", "_21993_", "_21994_", "_21995_",
+  "_21996_", "_21997_", "_21998_", "_21999_", "_22001_", "_22003_", "_22005_",
+  "_22010_", "_22033_", "_22038_", "_22054_", "_22057_", "_22059_", "_22106_",
+  "_22144_", "_22145_", "_22147_", "_22148_", "_22149_", "_22150_", "_22151_",
+  "_22152_", "_22153_", "_22154_", "_22155_", "_22157_", "_22158_", "_22159_",
+  "_22160_", "_22161_", "_22162_", "_22163_", "_22165_", "_22166_", "_22169_",
+  "_22173_", "_22174_", "_22177_", "_22180_", "_22183_", "_22186_", "_22189_",
+  "_22191_", "_22194_", "_22199_", "_22205_", "_22208_", "_22210_", "_22235_",
+  "_22237_", "_22238_", "rebuffer11426", "rebuffer11427", "rebuffer11586",
+  "rebuffer11587", "rebuffer11615", "rebuffer11616", "rebuffer1273",
+  "rebuffer1454", "rebuffer4040", "rebuffer4167", "rebuffer4185",
+  "rebuffer4398", "rebuffer4399", "rebuffer4489", "rebuffer4643",
+  "rebuffer4645", "rebuffer4674", "rebuffer4798", "rebuffer4801",
+  "rebuffer4867", "rebuffer5083", "rebuffer5113", "rebuffer5114",
+  "rebuffer5147", "rebuffer5186", "rebuffer5187", "rebuffer5860",
+  "rebuffer7132", "rebuffer7135", "rebuffer738", "rebuffer759",
+  "rebuffer7684", "rebuffer7975", "rebuffer9152", "remap10432", "remap10433",
+  "remap10461", "remap10462", "remap10463", "remap10473", "remap8440",
+  "remap8917", "remap9133"]
+reason = "gates of the changed ends' old cones, left without loads and swept by the ECO"
+
+# The top's own flops become scan flops after the floorplan and are
+# stitched into chains 12 to 15 after global placement, so those scan ports
+# only come alive in the layout. Chains 0 to 11 run through the lanes in the
+# RTL.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in[12]", "scan_in[13]", "scan_in[14]", "scan_in[15]", "scan_out[12]", "scan_out[13]", "scan_out[14]", "scan_out[15]"]
+stage = "layout"
+reason = "the top's scan flops are swapped in and stitched on the placed database"
+
+# Power from the bench's workload in the functional mode.
+[power]
+mode = "func"
+
+# Crossings between the APB side and the core. The request and acknowledge
+# levels each enter a two-register synchronizer, and the address, data and
+# read data are held beside them until the far side has taken its level.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_regs.ack", "u_regs.reject"]
+reason = "handshake levels, each into a two-register synchronizer of the far clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_addr", "u_apb.req_wdata", "u_apb.req_write", "u_regs.rdata", "u_regs.error"]
+reason = "held beside the handshake level, and taken only once its synchronized copy is high"
+
+# Each reset pin enters a synchronizer of its own domain. presetn also
+# masks pready and pslverr after their registers, so that no response
+# reaches the bus while it is low; no register samples it there.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the core reset, which reaches only its synchronizer outside test mode"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+reason = "the bus reset, which reaches only its synchronizer outside test mode, and the masks of pready and pslverr on their way to the pins"
+
+# The hardened lane: its abstract, one timing view a corner and its layout,
+# all from its routed database. The top's tree is balanced against the
+# insertion delay that these views give.
+[[macro]]
+name = "trfe_lane"
+lef = "$lane_views/trfe_lane.lef"
+gds = "build/drop/trfe_lane/final.gds"
+lib = { SS = "$lane_views/trfe_lane_SS.lib", TT = "$lane_views/trfe_lane_TT.lib", FF = "$lane_views/trfe_lane_FF.lib" }
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["build/drop/hold/src/rtl/macro_models/fakeram_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["build/drop/hold/src/rtl/macro_models/fakeregfile_32x46.v"]
+
+# Test ports are driven by the tester on the core clock in shift mode.
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.3]
+
+# The functional budgets also hold in shift mode, where both clocks run at
+# 10 ns.
+[[timing.port]]
+name = "adc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "det_*"
+modes = ["shift"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "presetn"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+# APB inputs that carry nothing for this slave
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned, a transfer is taken in its setup phase so the access phase's penable adds nothing, and no register field reaches above bit 26"
+
+# Two branches that no input reaches, in logic that the delay hold leaves as
+# it was: the first instant of a beat lies below the beat's end, since tau
+# stays below P and P below 22119, and the read-back slot counts 0 to 2.
+[[coverage.exclude]]
+module = "loop_nco"
+text = ["if (!before_end[1])"]
+reason = "tau + P stays below the beat's end (6 x 8192), because tau is below P and P at most 22118"
+
+[[coverage.exclude]]
+module = "lane_lms"
+text = ["default: slot_data"]
+reason = "the read-back slot counts 0, 1, 2 and returns to 0, so slot 3 never occurs"
