@@ -167,7 +167,8 @@ Addresses are byte addresses. Reads of unused bits return 0.
    * - 0x010
      - ``LOOP_GAIN``
      - rw
-     - [3:0] ``KP`` (6), [11:8] ``KI`` (12)
+     - [3:0] ``KP`` (6), [11:8] ``KI`` (12), working values in :doc:`plan`,
+       Equalizer adaptation
    * - 0x014
      - ``TARGET_A``
      - rw
@@ -179,7 +180,8 @@ Addresses are byte addresses. Reads of unused bits return 0.
    * - 0x01C
      - ``LMS_CFG``
      - rw
-     - [3:0] ``MU`` (8), [7:4] ``MAIN_TAP`` (5), [23:8] ``LMS_PERIOD`` (256)
+     - [3:0] ``MU`` (8), [7:4] ``MAIN_TAP`` (5), [23:8] ``LMS_PERIOD`` (256),
+       working values in :doc:`plan`, Equalizer adaptation
    * - 0x020
      - ``INTEG_A``
      - ro
@@ -239,7 +241,9 @@ and bit 2 the half. Half 0 holds ``c0`` in bits 9:0 and ``c1`` in bits 19:10,
 half 1 holds ``c2`` and ``c3`` the same way. A write of half 0 is held in the
 block. A write of half 1 writes the whole word, the held half 0 with it, to
 that phase of the reader's bank in all six lanes, so half 0 must be written
-first. A read of either half reads the word from lane ``BANK_LANE``.
+first. The block holds one half 0 for the whole window, and a write of half 1
+takes the last one written, whatever its reader and phase. A read of either
+half reads the word from lane ``BANK_LANE``.
 
 Where requests meet
 -------------------

@@ -126,7 +126,8 @@ Each reader has a target with two ideal values ``t1`` and ``t2`` (register
      - -2
      - ``-t2``
 
-The error sign bit is 1 when ``z`` is below its ideal value and 0 otherwise.
+Where rows overlap, the first matching row applies. The error sign bit is 1
+when ``z`` is below its ideal value and 0 otherwise.
 
 Phase detector
 ~~~~~~~~~~~~~~
@@ -158,6 +159,8 @@ third operand is half of ``f`` in the detector's units, rounded to the
 nearest integrator step. The
 limits are 1.5 and 2.7 samples per bit. While the reader is stopped,
 ``integ`` and ``prop`` are 0 and ``P`` follows ``clamp(Pnom)`` in every cycle.
+A ``ted`` exists only for an issued beat with a bit instant, so beats issued
+before the reader started leave its filter alone.
 
 At every issue of a running reader, the NCO places the instants
 ``t_j = tau + j*P`` for ``j = 0..3`` and takes those below ``6*8192``. For each
@@ -165,6 +168,8 @@ one, the lane is ``t_j >>> 13`` and the phase is bits 12:8 of ``t_j``. With
 ``q`` instants taken, ``tau`` becomes ``tau + q*P - 6*8192``. ``tau`` is 0
 after a reset and while the reader is stopped. Because ``P`` is at least 1.5
 samples, a beat holds at most four instants and an interval at most one.
+Instants placed before the reader stopped still leave on ``det_*`` and feed
+the adaptation.
 
 Equalizer adaptation
 ~~~~~~~~~~~~~~~~~~~~
@@ -198,14 +203,20 @@ drifting against the phase loop.
 Rounds are counted in issued beats: a round starts at every
 ``max(LMS_PERIOD, 32)``-th issue since the reset, whether or not adaptation is
 enabled, so the accumulators never overflow in normal use. The counter is 0
-after a reset. At each issue, if the counter plus one reaches the period, a
-round starts and the counter returns to 0, otherwise it counts up.
+after a reset. At each issue, if the counter plus one is at least the period,
+a round starts and the counter returns to 0, otherwise it counts up.
 
 After a round that updates a reader, and after an APB write to a tap register,
 the master taps are copied to the lanes by a *sweep*: one tap per cycle,
 reader A taps 0 to ``T-1``, then reader B. A change during a sweep starts a new
 sweep right after the current one's last copy. Each copy carries the master
 value of its own cycle. Between sweeps ``eqw_en`` is low.
+
+Loop and adaptation are tuned for ``KP`` 1, ``KI`` 7, ``MU`` 8 and
+``LMS_PERIOD`` 32 or 64, for which the delay hold keeps lock. A round sums
+``LMS_PERIOD`` issues, so a longer period needs a larger ``MU``. The reset
+values of ``LOOP_GAIN`` and ``LMS_CFG`` are not a working setting with
+adaptation on.
 
 Delay hold
 ~~~~~~~~~~
@@ -682,9 +693,10 @@ clock, asynchronous to it. ``rst_n`` and ``presetn`` are each synchronized by
 two registers of their own domain. Every other reset is synchronous, because
 the kit's scan flops have no asynchronous reset.
 
-A core reset clears every register of the core domain except the APB read
-data held for the bus and the synchronizers' own stages, and the delay hold's
-request bits, which it sets, and restarts beat numbering. A lane takes
+A core reset returns every register of the core domain to its reset value
+(the lanes' tap registers to the master taps' reset values) except the APB
+read data held for the bus and the synchronizers' own stages, and the delay
+hold's request bits, which it sets, and restarts beat numbering. A lane takes
 ``rst_n`` into a port register like every other lane
 input, so its registers reset one edge after the top's, in step with the data
 that reaches it one edge late. Registers written over APB must be written
