@@ -695,8 +695,9 @@ the kit's scan flops have no asynchronous reset.
 
 A core reset returns every register of the core domain to its reset value
 (the lanes' tap registers to the master taps' reset values) except the APB
-read data held for the bus and the synchronizers' own stages, and the delay
-hold's request bits, which it sets, and restarts beat numbering. A lane takes
+read data held for the bus and the synchronizers' own stages, and, with
+the delay hold, its request bits, which it sets, and restarts beat
+numbering. A lane takes
 ``rst_n`` into a port register like every other lane
 input, so its registers reset one edge after the top's, in step with the data
 that reaches it one edge late. Registers written over APB must be written
