@@ -540,21 +540,23 @@ signoff:
 # from a clean build.
 ci:
 	$(MAKE) --no-print-directory clean
-	$(MAKE) --no-print-directory -j 6 ci-flow function-trfe_lane ci-fix ci-small ci-drop ci-hold
+	$(MAKE) --no-print-directory REV=drop build/drop/src/sources.mk
+	$(MAKE) --no-print-directory -j 7 ci-flow function-trfe_lane ci-fix ci-small ci-drop-lane ci-drop ci-hold
 
 # Release 1.2's top: lock, design, bench, coverage and mutants, its model's
 # tests and its own testbenches, on its patched copy of the base.
-.PHONY: ci-fix ci-drop ci-hold
+.PHONY: ci-fix ci-drop-lane ci-drop ci-hold
 ci-fix:
 	$(MAKE) --no-print-directory FIX=1 function-trfe model-test reset-x elaborate apb-reset
 
 # The final revision's lane and its release 1.2 top: lock, design, bench,
-# coverage and mutants, and the model's tests, on the patched copies; then
-# the delay hold's model tests on the final revision, which share its
-# sources' copy and so run in the same sequence.
-ci-drop:
+# coverage and mutants, and the model's tests, on the patched copies, which
+# ci makes before it starts them side by side; then the delay hold's model
+# tests on the final revision.
+ci-drop-lane:
 	$(MAKE) --no-print-directory REV=drop function-trfe_lane
-	$(MAKE) --no-print-directory REV=drop FIX=1 FUNCTION_THREADS_trfe=3 function-trfe model-test apb-reset
+ci-drop:
+	$(MAKE) --no-print-directory REV=drop FIX=1 function-trfe model-test apb-reset
 	$(MAKE) --no-print-directory REV=drop FIX=1 HOLD=1 model-test
 
 # The delay hold on the base: lock, design and bench of its top, and its
