@@ -98,6 +98,10 @@ delay on ``det_*``, counted from the mean clock arrival at the port registers
 takes 370 ps from ``clk`` to its registers at SS. ``pclk`` is asynchronous
 to ``clk``. ``rst_n`` and ``presetn`` are asynchronous and are synchronized
 inside; the chip must hold each low for at least two cycles of its clock.
+From release 1.2 the raw ``presetn`` only masks ``apb_pready`` and
+``apb_pslverr``, so a transfer that the bus starts in the two ``pclk``
+cycles after it falls may still be made by the core (:doc:`interface`, APB
+transfers).
 
 Test
 ----

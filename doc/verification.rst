@@ -425,11 +425,13 @@ deliberately broken input.
    * - ``AdaptationSeeds``
      - the same start over eight more seeds, with the hold and without it:
        every run converges, and the hold may raise a reader's mean final
-       error by at most 0.3 LSB. It does not: reader A averages 11.79 LSB
-       with the hold against 11.29 without (6 of 8 seeds worse), reader B
-       13.33 against 13.38. The test is marked as an expected failure and
-       stays in as a listed miss (review row H10: a change of the taps'
-       gain reads as a delay)
+       error by at most 0.3 LSB. The 32 convergence checks and reader B's
+       comparison must pass (reader B 13.33 LSB with the hold against 13.38
+       without, the largest last-to-first ratio 0.483). Reader A's
+       comparison stands in a test of its own, marked as an expected
+       failure, and stays in as a listed miss: reader A averages 11.79 LSB
+       with the hold against 11.29 without (6 of 8 seeds worse; review row
+       H10, a change of the taps' gain reads as a delay)
      - H10
    * - ``MainTap``
      - 30,000 beats at 2.2 samples a bit with a 1000 ppm offset, loop and
