@@ -18,19 +18,19 @@ trfe-base,wire_length_um,251668
 trfe-base-fix,bench_samples_per_cycle,6
 trfe-base-fix,bench_window_end_ns,13982
 trfe-base-fix,bench_window_start_ns,10482
-trfe-base-fix,cell_area_um2,2788.89
+trfe-base-fix,cell_area_um2,2600.53
 trfe-base-fix,core_area_um2,44231.6
 trfe-base-fix,die_area_um2,44231.6
-trfe-base-fix,excepted_endpoints,3124
+trfe-base-fix,excepted_endpoints,3104
 trfe-base-fix,exceptions,12
-trfe-base-fix,hold_slack_ns,0.00235
+trfe-base-fix,hold_slack_ns,0.010459
 trfe-base-fix,max_delays_ns,11
 trfe-base-fix,period_ns,1
-trfe-base-fix,power_mw,118.439
-trfe-base-fix,setup_slack_ns,0.028224
-trfe-base-fix,synth_cells,14073
-trfe-base-fix,timed_endpoints,13279
-trfe-base-fix,wire_length_um,278038
+trfe-base-fix,power_mw,118.123
+trfe-base-fix,setup_slack_ns,0.03659
+trfe-base-fix,synth_cells,13252
+trfe-base-fix,timed_endpoints,12911
+trfe-base-fix,wire_length_um,255785
 trfe-drop,bench_samples_per_cycle,6
 trfe-drop,bench_window_end_ns,13982
 trfe-drop,bench_window_start_ns,10482
@@ -50,19 +50,19 @@ trfe-drop,wire_length_um,282637
 trfe-drop-fix,bench_samples_per_cycle,6
 trfe-drop-fix,bench_window_end_ns,13982
 trfe-drop-fix,bench_window_start_ns,10482
-trfe-drop-fix,cell_area_um2,3104.94
+trfe-drop-fix,cell_area_um2,2895.15
 trfe-drop-fix,core_area_um2,44231.6
 trfe-drop-fix,die_area_um2,44231.6
-trfe-drop-fix,excepted_endpoints,3556
+trfe-drop-fix,excepted_endpoints,3538
 trfe-drop-fix,exceptions,12
-trfe-drop-fix,hold_slack_ns,0.009438
+trfe-drop-fix,hold_slack_ns,0.013642
 trfe-drop-fix,max_delays_ns,11
 trfe-drop-fix,period_ns,1
-trfe-drop-fix,power_mw,120.528
-trfe-drop-fix,setup_slack_ns,0.02967
-trfe-drop-fix,synth_cells,16509
-trfe-drop-fix,timed_endpoints,15011
-trfe-drop-fix,wire_length_um,311846
+trfe-drop-fix,power_mw,120.246
+trfe-drop-fix,setup_slack_ns,0.036899
+trfe-drop-fix,synth_cells,14842
+trfe-drop-fix,timed_endpoints,14644
+trfe-drop-fix,wire_length_um,287616
 trfe_lane-base,bench_samples_per_cycle,6
 trfe_lane-base,bench_window_end_ns,13982
 trfe_lane-base,bench_window_start_ns,10482
