@@ -818,6 +818,18 @@ testbench.
    * - lane, now
      - 99.7% (345 of 346)
      - 99.2% (121 of 122)
+   * - top of release 1.2, base (run 022)
+     - 100% (927 of 927)
+     - 100% (314 of 314)
+   * - top of release 1.2, final revision (run 022)
+     - 100% (1,069 of 1,069)
+     - 100% (362 of 362)
+   * - lane, final revision (run 022)
+     - 99.7% (384 of 385)
+     - 99.3% (135 of 136)
+
+Release 1.2's tops exclude the two points below from the count, with the
+reason in their sign-off configurations, and reach every other point.
 
 What stays uncovered, no input reaches:
 
@@ -858,6 +870,9 @@ sign-off runs of run 009 (``runs/009_signoff.rst``) both gave:
    * - lane
      - 29 of 30
      - 17 of 20
+
+The whole runs of release 1.2 (run 022) caught 27 of 30 and 18 of 20 at the
+tops of both revisions, and 29 of 30 and 17 of 20 in both revisions' lanes.
 
 No test at the ports can catch the survivors, for these reasons:
 
