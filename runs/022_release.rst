@@ -224,6 +224,15 @@ before. The ECO's incremental global route leaves the released route's
 congestion markers in place, and the router notes that it stored none of
 its own, so the released top's 23 and 17 edges are the last ones counted.
 
+CI
+--
+
+``.ci/run`` on a clean clone of ``257a7a4``, with an empty ``HOME``, passed
+in 708 s. It now runs the lock, design, bench, coverage and mutant checks of
+both revisions' lanes and release 1.2 tops, with the final revision's lane
+and top side by side and the top at six threads; in sequence at three
+threads the same checks had taken 1,240 s.
+
 What was not run
 ----------------
 
