@@ -41,8 +41,8 @@ a level:
        abstract (``trfe_lane.lef``) and its timing views at SS, TT and FF
 
 Release 1.2 changes the top alone, as an ECO on each revision's routed top
-of release 1.1: the APB side takes a transfer on its synchronized reset
-alone (:doc:`interface`, APB transfers). ``make FIX=1 handoff`` writes the
+of release 1.1, in how the APB side meets ``presetn`` (:doc:`interface`,
+APB transfers). ``make FIX=1 handoff`` writes the
 base's release 1.2 views to ``build/fix/handoff`` and ``make REV=drop FIX=1
 handoff`` the final revision's to ``build/drop/fix/handoff``, with the same
 files. The lane and its views are release 1.1's in both revisions, and so
@@ -98,10 +98,8 @@ delay on ``det_*``, counted from the mean clock arrival at the port registers
 takes 370 ps from ``clk`` to its registers at SS. ``pclk`` is asynchronous
 to ``clk``. ``rst_n`` and ``presetn`` are asynchronous and are synchronized
 inside; the chip must hold each low for at least two cycles of its clock.
-From release 1.2 the raw ``presetn`` only masks ``apb_pready`` and
-``apb_pslverr``, so a transfer that the bus starts in the two ``pclk``
-cycles after it falls may still be made by the core (:doc:`interface`, APB
-transfers).
+What a transfer does around either reset is given in :doc:`interface`, APB
+transfers.
 
 Test
 ----

@@ -117,14 +117,11 @@ the value read, because the held read data has no reset. While ``presetn`` is
 low, ``apb_pready`` and ``apb_pslverr`` are low, and from the third
 ``pclk`` edge after it falls no transfer is taken. A transfer that starts
 in the synchronizer's two cycles may still be taken, and the core then
-completes it intact, although the bus sees no response to it. In release
-1.1 the raw pin also blocked new transfers, and a fall in a write's setup
-cycle could start an access that the bus never made (:doc:`design_review`,
-row B1). An APB reset
+completes it intact, although the bus sees no response to it. An APB reset
 during a transfer abandons it, and the core completes at most the one
-access that it had already taken. A reset of either domain alone returns both sides of the
-handshake to idle, and no transfer is made afterwards that the bus did not
-request.
+access that it had already taken. A reset of either domain alone returns
+both sides of the handshake to idle, and no transfer is made afterwards
+that the bus did not request.
 
 The core refuses a request that it sees during its reset or within 32 core
 cycles after the reset ends, and holds the refusal until the request drops, so
@@ -153,7 +150,7 @@ Addresses are byte addresses. Reads of unused bits return 0.
      - ``ID``
      - ro
      - [31:16] 0x5452, [15:8] ``EQ_TAPS``, [7:4] release level (0 release 1.1,
-       1 release 1.2, 2 the delay hold), [3:0] revision (0 base, 1 drop); at
+       1 release 1.2 and 1.2.1, 2 the delay hold), [3:0] revision (0 base, 1 drop); at
        14 taps release 1.2 reads 0x54520E10 (base) and 0x54520E11 (drop),
        release 1.1 0x54520E00 and 0x54520E01
    * - 0x008

@@ -212,11 +212,23 @@ reader A taps 0 to ``T-1``, then reader B. A change during a sweep starts a new
 sweep right after the current one's last copy. Each copy carries the master
 value of its own cycle. Between sweeps ``eqw_en`` is low.
 
-Loop and adaptation are tuned for ``KP`` 1, ``KI`` 7, ``MU`` 8 and
-``LMS_PERIOD`` 32 or 64, for which the delay hold keeps lock. A round sums
-``LMS_PERIOD`` issues, so a longer period needs a larger ``MU``. The reset
-values of ``LOOP_GAIN`` and ``LMS_CFG`` are not a working setting with
-adaptation on.
+The working setting of loop and adaptation is ``KP`` 1, ``KI`` 7, ``MU``
+10 and ``LMS_PERIOD`` 64. On the channel of :doc:`verification`, from a
+core reset with the fitted taps and reader A at +500 ppm and reader B at
+-500 ppm, it keeps every decision of both readers over 60,000 beats at
+1.8, 2.2 and 2.4 samples a bit in the model of both revisions, with the
+channel's noise and without (run 023). ``MU`` 8 with ``LMS_PERIOD`` 32
+or 64 is not a working setting: adaptation then takes up the loop's lag
+(R3 in :doc:`design_review`), and both readers, reader B the most, make
+wrong decisions and can slip bits. A round sums ``LMS_PERIOD`` issues, so a
+longer period needs a larger ``MU``. A smaller ``MU`` makes larger steps,
+which move the equalizer faster under a lag, and at ``MU`` 11 the steps
+round away the adaptation itself, which then no longer converges from
+detuned taps. With the working setting the lag still moves
+the equalizer, more slowly: in run 023 a reader's instants at 2.4
+samples a bit drifted up to 0.60 samples from the bits over 480,000
+beats, without a wrong decision. The reset values of ``LOOP_GAIN`` and
+``LMS_CFG`` are not a working setting with adaptation on.
 
 Delay hold
 ~~~~~~~~~~
@@ -238,7 +250,11 @@ that to the integrator's input, with the sign of a phase error that the move
 would have cancelled. The equalizer then moves only until this term gives the
 integrator the input that it needs, and stays there. The rule is always on
 while the reader's ``LMS_EN`` bit is set and ``MAIN_TAP`` lies within the
-window, and has no register field of its own.
+window, and has no register field of its own. The delay hold is tuned for
+``KP`` 1, ``KI`` 7, ``MU`` 8 and ``LMS_PERIOD`` 32 or 64, at which it
+keeps lock where the release without it does not. At these settings it
+still makes rare wrong decisions, mostly on reader B, and at the working
+setting of the release none (run 023).
 
 The move is measured by the first moment of the lane copies about the main
 tap, with constant weights, against their sum:

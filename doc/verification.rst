@@ -63,10 +63,14 @@ taps). The coefficient bank is a cubic Lagrange interpolator over
 ``y[n-1..n+2]`` evaluated at the centre of each phase bin,
 ``mu = (f + 0.5) / 32``, scaled by 256 and rounded.
 
-The loop and adaptation settings below were tuned on the model. The loop
-locks from 0.4 samples of phase error and 500 ppm of frequency offset within
-about 100 bits at 1.8, 2.2 and 2.4 samples a bit, with a residual jitter of
-0.02 to 0.03 samples and a slicer error of 8 to 10 LSB.
+The table gives the working setting of :doc:`plan`, Equalizer adaptation.
+With its loop gains the loop locks from 0.4 samples of phase error and 500
+ppm of frequency offset within about 100 bits at 1.8, 2.2 and 2.4 samples a
+bit in the model, with a residual jitter of 0.02 to 0.03 samples and a
+slicer error of 8 to 10 LSB. The adaptation settings come from runs of
+``model/decisions.py`` on the model, which count each reader's wrong
+decisions and bit slips against the written bits from a core reset, with
+reader A at +500 ppm and reader B at -500 ppm (run 023).
 
 .. list-table::
    :header-rows: 1
@@ -79,11 +83,13 @@ about 100 bits at 1.8, 2.2 and 2.4 samples a bit, with a residual jitter of
      - ``KP = 0`` rings, and with ``KI = 12`` the adaptation takes up the
        phase error of a frequency offset before the integrator does
    * - ``MU``
-     - 8
-     - 7 doubles the slicer error, 6 loses lock
+     - 10
+     - at 8 adaptation takes up the loop's lag, and the readers make wrong
+       decisions and slip bits; 9 kept every decision over 60,000 beats and
+       slipped within 240,000; 11 does not converge from detuned taps
    * - ``LMS_PERIOD``
-     - 32 or 64
-     -
+     - 64
+     - 32 with ``MU`` 10 made wrong decisions under the channel's noise
    * - ``MAIN_TAP``
      - 5 (4 below 12 taps)
      -
@@ -93,11 +99,14 @@ about 100 bits at 1.8, 2.2 and 2.4 samples a bit, with a residual jitter of
 
 Note that with the reset values (``KP = 6``, ``KI = 12``) and adaptation on,
 the loop does not pull in a 300 ppm offset in the model, so every case
-writes ``LOOP_GAIN``. A few parts of the cases leave these values on purpose,
-because a well-tuned loop hides some faults. A locked loop with a clean eye
-puts almost no sample near a slicer threshold, and with ``MU = 8`` a change
-of a few LSB in one accumulator is rounded away. Those parts are listed with
-their cases below.
+writes ``LOOP_GAIN``. A case compares the RTL with the model cycle for
+cycle and needs no working setting, so most cases adapt with ``MU = 8`` and
+``LMS_PERIOD`` 32 or 64, the delay hold's setting, whose larger steps move
+the taps within a case's few thousand beats. A few parts of the cases
+depart from these settings on purpose, because a well-tuned loop hides some
+faults. A locked loop with a clean eye puts almost no sample near a slicer
+threshold, and with ``MU = 8`` a change of a few LSB in one accumulator is
+rounded away. Those parts are listed with their cases below.
 
 Case format
 -----------

@@ -393,6 +393,16 @@ command's count of markers beyond a stock block's. Area is the cell count.
      - none printed by the ECO's incremental route
      - 0
      - 244 added, 71 removed
+   * - :doc:`023 <023_working_setting>`
+     - ``fb6f028``, both
+     - model of release 1.2 and of the delay hold
+     - model runs of the loop and adaptation setting, no layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Run 004 changed only the top's grid; its figures are static drop estimates and
 stand in the record. The lane's figures in the CI of ``e16055e`` equal those
