@@ -403,6 +403,26 @@ command's count of markers beyond a stock block's. Area is the cell count.
      - 
      - 
      - 
+   * - :doc:`024 <024_release>`
+     - ``a3f95ea``, base
+     - release 1.2.1 top, release 1.2's layout rebuilt
+     - SIGNOFF PASS under ``--release``
+     - +36.6 (SS)
+     - 0
+     - +10.5 (FF)
+     - none printed by the ECO's incremental route
+     - 0
+     - 204 added, 64 removed
+   * - :doc:`024 <024_release>`
+     - ``a3f95ea``, drop
+     - release 1.2.1 top, release 1.2's layout rebuilt
+     - SIGNOFF PASS under ``--release``
+     - +36.9 (SS)
+     - 0
+     - +13.6 (FF)
+     - none printed by the ECO's incremental route
+     - 0
+     - 244 added, 71 removed
 
 Run 004 changed only the top's grid; its figures are static drop estimates and
 stand in the record. The lane's figures in the CI of ``e16055e`` equal those
