@@ -104,3 +104,12 @@ From the reports of this make; each equals run 022's.
    * - Static drop, lane and top together
      - 0.657%
      - 0.662%
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``4262cf8``, under ``env -i`` with an empty
+``HOME``, passed in 1,007 s, against 708 s for run 022's. The release make
+also ran longer on this machine (98 minutes against 56). Its model tests
+ended "Ran 37 tests ... OK (expected failures=1)", the expected failure
+being the delay hold's reader A comparison in ``AdaptationSeeds``.
